@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeram7_64x256 = 6.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "bench_node_loop_cycles"
+min = 4
+max = 4
