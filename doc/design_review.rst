@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Each row is a fault
+that a case showed, with the fix that the plan took and the test or run that
+covers it. Rows 10 to 12 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Rule writes arrive every two cycles, but the walker's read-modify-write
+       needs three or more, with one in flight. A second write is lost, or a
+       backlog builds over a table load. A key that follows eight rule writes
+       and a node write reads a row while its write is still pending, and
+       misses.
+     - serious
+     - The decoder spaces rule-write beats by four cycles by holding the rx
+       head. The rule port gives the read-modify-write priority over leaf
+       reads, and a leaf waits in its context. Read-back queues behind
+       earlier writes.
+     - walker pipeline model; bench ``test=config`` (back-to-back rule writes
+       of one row, then a key that needs the last; a rule write followed at
+       once by its read-back)
+   * - 2
+     - A read takes a credit and is counted in the epoch counters, but its
+       response carries no epoch, so the count never falls and the next
+       ``retired`` write waits forever.
+     - serious
+     - Only keys are counted. Reads take a credit and never touch the
+       counters.
+     - configuration and epoch model (deadlock check); bench ``test=rebuild``
+       (read, swap, retired write, then keys)
+   * - 3
+     - Six-bit in-flight counters wrap at 11 and 12 contexts (66 and 72 in
+       flight), so a retired write is released while old-epoch lookups still
+       walk.
+     - serious
+     - Counters of ``$clog2(6*CONTEXTS+1)`` bits and an assertion that they
+       never wrap.
+     - RTL assertion; formal proof of the epoch tracker at 12 contexts with
+       every credit used
+   * - 4
+     - The kit's ``fakeram_256x64`` model ORs each write into the old word and
+       gives X after a cycle without enable. A rewritten node keeps its old
+       leaf flag, and the sweep leaves X in zero bits.
+     - serious
+     - The project's own overwrite models of both macros, behind the
+       wrappers, in RTL and netlist simulation.
+     - bench ``test=config`` and ``test=rebuild`` (tree loaded over the swept
+       memory, nodes rewritten in place); four-state run after reset
+   * - 5
+     - ``rx_ready`` and ``tx_valid`` stay high in the first cycle of reset,
+       because the synchronous reset clears the top one edge after the pin is
+       sampled, and a flit taken at that edge is lost.
+     - serious
+     - Reset takes effect from the first edge that samples ``rst_n`` low, and
+       ``rx_ready`` and ``tx_valid`` are gated by the first reset register.
+     - bench ``test=reset`` (reset with ``rx_valid`` and ``tx_valid`` high in
+       mid-traffic, port assertions that no handshake completes in reset)
+   * - 6
+     - Rule channels of 14 um leave rows of 10 um after the 2 um halos, and
+       rows under 14 um beside a macro get no taps on this flow.
+     - serious
+     - Channels of at least 18 um, so that rows are at least 14 um long.
+     - floorplan check in CI (a tap in every row segment); sign-off placement
+       at both levels
+   * - 7
+     - 53% utilisation read as cell area over the free area cannot be
+       reached, because the SRAMs and pin channels set the outline.
+     - serious
+     - Utilisation as the floorplan and the sign-off report define it:
+       cells, taps and macros over the core, with the outline set from the
+       first synthesis.
+     - floorplan check in CI (utilisation at placement start)
+   * - 8
+     - The latency table put the spine register on rows 2 and 3, while the
+       text made rows 1 and 2 shorter.
+     - minor
+     - Only the far row passes the spine registers. Rows 1 and 2 take 40
+       cycles and the far row 42.
+     - bench ``test=latency`` (idle latency of each walker)
+   * - 9
+     - The planned units give about 11,000 cells a walker at 8 contexts,
+       against the estimate of 24,000.
+     - note
+     - The first synthesis counts the cells and sets ``CONTEXTS``, and the
+       planned size is corrected if no value reaches the estimate.
+     - synthesis cell count in the run table
+   * - 10
+     - Key K of epoch 0 hits rule 5, and a swap makes epoch 1 current. With
+       ``tx_ready`` low, K's result waits in its merge FIFO while epoch 0's
+       counter, decremented on arrival, reaches zero. A ``retired`` write then
+       gives rule 5 to another flow, and its response can leave before K's
+       result, so software reassigns the action while K is still queued.
+     - serious
+     - The counter is decremented when the result leaves its merge FIFO for
+       the tx register, the event that also returns the credit.
+     - bench ``test=rebuild`` (response after every old-epoch result, with
+       ``tx_ready`` held low); configuration and epoch model (order check)
+   * - 11
+     - A key dispatched in epoch 0 reads a node after a later ``swap`` write
+       has changed it, and returns a rule of the new subtree marked epoch 0.
+       The plan did not say whether the epoch names the tree version.
+     - minor
+     - The interface document states that the epoch is the dispatch epoch
+       only, and that a key in flight across a swap returns either tree's
+       result. Software keeps both trees' rule indices valid until the old
+       epoch drains.
+     - bench ``test=rebuild`` (each result is the old or the new tree's)
+   * - 12
+     - The top's IR analysis reads each walker through its abstract and
+       timing model, which carry no power, so the top grid would be loaded
+       with the top's own cells alone and the 1.5% limit would pass at a
+       tenth of the real current.
+     - serious
+     - Each walker draws its own sign-off power, SRAM figures included,
+       spread over its supply pins. A check of the project's own fails the
+       top's run when the analysed total is below the sum of the parts.
+     - not built yet: the top's first whole sign-off run
