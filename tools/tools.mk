@@ -1,0 +1,14 @@
+# SYNTHESIS
+# $(call synthesize,top,sources,sdc,netlist,reports,stages)
+synthesize = gatesyn --run-record $(5)/record.json tools/synth.tcl -top $(1) -reset rst_n \
+	-sources "$(2)" -libraries "$(SYNTH_LIBRARIES)" -sdc $(3) -netlist $(4) -reports $(5) \
+	-stages $(6) -threads $(THREADS)
+
+# LAYOUT
+OPENROAD_EXE := $(shell command -v laypnr)
+LAYOUT = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+# EQUIVALENCE
+# $(call prove_equal,top,sources,netlist,folder,stages,held inputs,dropped outputs)
+prove_equal = python3 tools/equiv.py --top $(1) --sources $(2) --netlist $(3) --folder $(4) \
+	--hints $(5) --hold $(6) --drop $(7) --libraries $(EQUIV_LIBRARIES) --threads $(THREADS)
