@@ -1,0 +1,26 @@
+# CLOCK
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT ELECTRICAL
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 $outputs
+
+# PARSER AND ACTION STAGE
+# Both neighbours abut the south edge and take 40% and 45% of the period,
+# 400 and 450 ps at 1.0 GHz.
+source /opt/signoff/sdc.tcl
+set inputs [all_inputs -no_clocks]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [expr {0.40 * $clock_period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max [expr {0.45 * $clock_period}] $outputs
+set_output_delay {*}$outside -min 0 $outputs

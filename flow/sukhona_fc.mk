@@ -1,0 +1,142 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+include flow/asap7.mk
+include tools/tools.mk
+
+TOP_BUILD := build/sukhona_fc
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/sukhona_fc/base
+TOP_UNITS ?= $(addprefix rtl/,sukhona_fc.sv config_decoder.sv dispatcher.sv epoch_tracker.sv \
+	result_merge.sv spine_stage.sv sync_fifo.sv skid_buffer.sv round_robin_arbiter.sv)
+TOP_RTL ?= rtl/sukhona_pkg.sv $(TOP_UNITS)
+TOP_SDC := constraints/sukhona_fc.sdc constraints/sukhona_fc_flow.sdc \
+	constraints/sukhona_fc_func.sdc constraints/sukhona_fc_shift.sdc
+
+# WALKER VIEWS
+# The hardened walker enters as its abstract and a timing model for each
+# corner, written here from its placed database.
+WALKER_PLACED ?= build/walker/placed.def
+WALKER_DB ?= build/walker/results/asap7/walker/base/3_place.odb
+WALKER_VIEWS ?= $(TOP_BUILD)/walker
+WALKER_LEF ?= $(WALKER_VIEWS)/walker.lef
+WALKER_SLOW_LIB ?= $(WALKER_VIEWS)/walker_slow.lib
+WALKER_TYPICAL_LIB ?= $(WALKER_VIEWS)/walker_typical.lib
+WALKER_FAST_LIB ?= $(WALKER_VIEWS)/walker_fast.lib
+TYPICAL_CELL_LIBS := $(call asap7_cells,TT)
+
+top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/sukhona_fc/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)) \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" WALKER_LEF=$(abspath $(WALKER_LEF)) \
+	WALKER_SLOW_LIB=$(abspath $(WALKER_SLOW_LIB)) WALKER_FAST_LIB=$(abspath $(WALKER_FAST_LIB))
+top_layout = RESULTS=$(TOP_RESULTS) SLOW_LIBS="$(SLOW_CELL_LIBS) $(WALKER_SLOW_LIB)" $(LAYOUT)
+
+# Each stamp holds the hashes of a stage's inputs and is rewritten only when
+# they differ, so a stage runs again when the content of an input changes.
+define top_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: top-walker-views top-synth top-floorplan top-global-place top-place top-timing top-early top-clean FORCE
+
+# WALKER ABSTRACT
+top-walker-views: $(WALKER_LEF) $(WALKER_SLOW_LIB) $(WALKER_TYPICAL_LIB) $(WALKER_FAST_LIB)
+
+$(TOP_BUILD)/stamps/walker_views: $(WALKER_PLACED) FORCE
+	$(call top_stamp,$(WALKER_DB) constraints/walker.sdc constraints/walker_flow.sdc \
+		flow/sukhona_fc/walker_views.tcl)
+
+$(TOP_BUILD)/walker/walker.lef $(TOP_BUILD)/walker/walker_slow.lib &: $(TOP_BUILD)/stamps/walker_views
+	@mkdir -p $(@D)
+	CORNER_NAME=slow LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" WALKER_DB=$(WALKER_DB) \
+		VIEW=$(TOP_BUILD)/walker/walker_slow.lib LEF=$(TOP_BUILD)/walker/walker.lef \
+		$(LAYOUT) flow/sukhona_fc/walker_views.tcl > $(@D)/slow.log 2>&1 || (tail -20 $(@D)/slow.log; exit 1)
+
+$(TOP_BUILD)/walker/walker_%.lib: $(TOP_BUILD)/stamps/walker_views
+	@mkdir -p $(@D)
+	CORNER_NAME=$* LIBS="$(if $(filter fast,$*),$(FAST_CELL_LIBS),$(TYPICAL_CELL_LIBS)) $(MACRO_LIBS)" \
+		WALKER_DB=$(WALKER_DB) VIEW=$@ \
+		$(LAYOUT) flow/sukhona_fc/walker_views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+
+# SYNTHESIS
+# The walker is a hardened block, known to synthesis by its slow timing model.
+top-synth: $(TOP_BUILD)/synth/sukhona_fc.v
+
+$(TOP_BUILD)/stamps/synth: $(WALKER_SLOW_LIB) FORCE
+	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(WALKER_SLOW_LIB) tools/synth.tcl tools/tools.mk flow/asap7.mk)
+
+$(TOP_BUILD)/synth/sukhona_fc.v: private SYNTH_LIBRARIES = $(SLOW_CELL_LIBS) $(WALKER_SLOW_LIB)
+$(TOP_BUILD)/synth/sukhona_fc.v: $(TOP_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(call synthesize,sukhona_fc,$(TOP_RTL),constraints/sukhona_fc_flow.sdc,$@,$(@D),$(@D)/stages) \
+		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -E "FLOW-040|Warning" $(@D)/synth.log || true
+
+# FLOORPLAN
+# floorplan.py reads the walkers and their rows off the netlist and writes the
+# outline, walker places, pins, spine region and bump origin. The flow then
+# swaps in scan flops, places the walkers, cuts the rows, adds the taps and
+# builds the grid.
+top-floorplan: $(TOP_BUILD)/floorplan.def
+
+$(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/synth/sukhona_fc.v $(WALKER_LEF) $(WALKER_FAST_LIB) FORCE
+	$(call top_stamp,$(TOP_BUILD)/synth/sukhona_fc.v $(TOP_SDC) $(WALKER_LEF) $(WALKER_SLOW_LIB) \
+		$(WALKER_FAST_LIB) flow/asap7.mk flow/sukhona_fc/config.mk flow/sukhona_fc/floorplan.py \
+		flow/sukhona_fc/pre_floorplan.tcl flow/sukhona_fc/post_macro_place.tcl \
+		flow/sukhona_fc/pdn.tcl flow/scan_swap.tcl)
+
+$(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/stamps/floorplan
+	@mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/floorplan
+	openroad -python -exit flow/sukhona_fc/floorplan.py --tech-lef $(TECH_LEF_FILE) \
+		--lef $(CELL_LEFS) $(WALKER_LEF) --liberty $(SLOW_CELL_LIBS) $(WALKER_SLOW_LIB) \
+		--netlist $(TOP_BUILD)/synth/sukhona_fc.v --top sukhona_fc --out $(TOP_BUILD)/floorplan \
+		> $(TOP_BUILD)/floorplan/floorplan.log 2>&1 || (tail -20 $(TOP_BUILD)/floorplan/floorplan.log; exit 1)
+	@grep -E "^(outline|row|spine|south)" $(TOP_BUILD)/floorplan/floorplan.log
+	cp $(TOP_BUILD)/synth/sukhona_fc.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/sukhona_fc_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(top_orfs) do-1_synth do-floorplan
+	STAGE=2_floorplan $(top_layout) flow/save_def.tcl
+	cp $(TOP_RESULTS)/2_floorplan.def $@
+
+# PLACEMENT
+# A first placement and the stitch of the top's scan segments, global
+# placement, then repair and detailed placement.
+top-global-place: $(TOP_BUILD)/global_place.def
+top-place: $(TOP_BUILD)/placed.def
+
+$(TOP_BUILD)/stamps/global_place: $(TOP_BUILD)/floorplan.def FORCE
+	$(call top_stamp,$(TOP_BUILD)/floorplan.def $(TOP_SDC) flow/sukhona_fc/config.mk \
+		flow/sukhona_fc/scan_stitch.tcl)
+
+$(TOP_BUILD)/global_place.def: $(TOP_BUILD)/stamps/global_place
+	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	STAGE=3_3_place_gp $(top_layout) flow/save_def.tcl
+	cp $(TOP_RESULTS)/3_3_place_gp.def $@
+
+$(TOP_BUILD)/stamps/place: $(TOP_BUILD)/global_place.def FORCE
+	$(call top_stamp,$(TOP_BUILD)/global_place.def $(TOP_SDC) flow/sukhona_fc/config.mk flow/repair_setup.tcl)
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/stamps/place
+	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	STAGE=3_place $(top_layout) flow/save_def.tcl
+	cp $(TOP_RESULTS)/3_place.def $@
+
+# PLACED TIMING
+# Slow corner, both modes, ideal clocks and wires estimated from placement.
+top-timing: $(TOP_BUILD)/placed.def
+	@mkdir -p $(TOP_BUILD)/timing
+	@for mode in func shift; do \
+		STAGE=3_place MODE=$$mode SDC=constraints/sukhona_fc_$$mode.sdc REPORTS=$(TOP_BUILD)/timing \
+			FLOW_HOME=$(FLOW_HOME) $(top_layout) flow/report_timing.tcl > $(TOP_BUILD)/timing/$$mode.log 2>&1 \
+			|| { tail -20 $(TOP_BUILD)/timing/$$mode.log; exit 1; }; \
+		grep "slow: setup" $(TOP_BUILD)/timing/$$mode.log; \
+	done
+
+# EARLY SIGN-OFF
+top-early: $(TOP_BUILD)/placed.def
+	signoff run signoff/sukhona_fc.toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/so_early
+
+top-clean:
+	rm -rf $(TOP_BUILD)

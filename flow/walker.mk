@@ -1,0 +1,133 @@
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+include flow/asap7.mk
+include tools/tools.mk
+
+WALKER_BUILD := build/walker
+WALKER_RESULTS := $(WALKER_BUILD)/results/asap7/walker/base
+WALKER_UNITS ?= $(addprefix rtl/,walker.sv context_store.sv node_loop.sv cut_unit.sv \
+	rule_stage.sv rule_compare.sv write_port.sv sram_256x64.sv sram_64x256.sv clock_gate.sv)
+WALKER_RTL ?= rtl/sukhona_pkg.sv $(WALKER_UNITS)
+WALKER_SDC := constraints/walker.sdc constraints/walker_flow.sdc constraints/walker_func.sdc \
+	constraints/walker_shift.sdc
+
+SYNTH_LIBRARIES = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+EQUIV_LIBRARIES = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+
+walker_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/walker/config.mk) WORK_HOME=$(abspath $(WALKER_BUILD)) \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+walker_layout = RESULTS=$(WALKER_RESULTS) SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	$(LAYOUT)
+
+# A stage runs again when the content of its inputs changes: each stamp holds
+# their hashes and is rewritten only when these differ.
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: walker-synth walker-floorplan walker-global-place walker-place walker-timing walker-ci \
+	walker-check walker-equiv walker-early walker-clean FORCE
+
+# SYNTHESIS
+walker-synth: $(WALKER_BUILD)/synth/walker.v
+
+$(WALKER_BUILD)/stamps/synth: FORCE
+	$(call content_stamp,$(WALKER_RTL) $(WALKER_SDC) tools/synth.tcl tools/tools.mk flow/asap7.mk)
+
+$(WALKER_BUILD)/synth/walker.v: $(WALKER_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(call synthesize,walker,$(WALKER_RTL),constraints/walker_flow.sdc,$@,$(@D),$(@D)/stages) \
+		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -E "FLOW-040|Warning" $(@D)/synth.log || true
+
+# FLOORPLAN
+# Scan flops, pins, SRAMs, taps and the power grid.
+walker-floorplan: $(WALKER_BUILD)/floorplan.def
+
+$(WALKER_BUILD)/stamps/floorplan: $(WALKER_BUILD)/synth/walker.v FORCE
+	$(call content_stamp,$(WALKER_BUILD)/synth/walker.v $(WALKER_SDC) flow/asap7.mk \
+		flow/walker/config.mk flow/walker/floorplan.py flow/walker/pins.tcl flow/walker/pdn.tcl \
+		flow/scan_swap.tcl)
+
+$(WALKER_BUILD)/floorplan.def: $(WALKER_BUILD)/stamps/floorplan
+	@mkdir -p $(WALKER_RESULTS) $(WALKER_BUILD)/floorplan
+	cp $(WALKER_BUILD)/synth/walker.v $(WALKER_RESULTS)/1_2_yosys.v
+	cp constraints/walker_flow.sdc $(WALKER_RESULTS)/1_2_yosys.sdc
+	python3 flow/walker/floorplan.py place --netlist $(WALKER_BUILD)/synth/walker.v \
+		--lef $(CELL_LEFS) $(MACRO_LEFS) --core $(shell $(walker_orfs) print-CORE_AREA | sed 's/^[^:]*: //') \
+		--channel $(shell $(walker_orfs) print-MACRO_CHANNEL | sed 's/^[^:]*: //') \
+		--out $(WALKER_BUILD)/floorplan/macros.tcl
+	$(walker_orfs) do-1_synth do-floorplan
+	STAGE=2_floorplan $(walker_layout) flow/save_def.tcl
+	cp $(WALKER_RESULTS)/2_floorplan.def $@
+
+# PLACEMENT
+# Global placement, the scan stitch, then repair and detailed placement.
+walker-global-place: $(WALKER_BUILD)/global_place.def
+walker-place: $(WALKER_BUILD)/placed.def
+
+$(WALKER_BUILD)/stamps/global_place: $(WALKER_BUILD)/floorplan.def FORCE
+	$(call content_stamp,$(WALKER_BUILD)/floorplan.def flow/walker/config.mk flow/scan_stitch.tcl)
+
+$(WALKER_BUILD)/global_place.def: $(WALKER_BUILD)/stamps/global_place
+	$(walker_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	STAGE=3_3_place_gp $(walker_layout) flow/save_def.tcl
+	cp $(WALKER_RESULTS)/3_3_place_gp.def $@
+
+$(WALKER_BUILD)/stamps/place: $(WALKER_BUILD)/global_place.def FORCE
+	$(call content_stamp,$(WALKER_BUILD)/global_place.def flow/walker/config.mk flow/repair_setup.tcl)
+
+$(WALKER_BUILD)/placed.def: $(WALKER_BUILD)/stamps/place
+	$(walker_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	STAGE=3_place $(walker_layout) flow/save_def.tcl
+	cp $(WALKER_RESULTS)/3_place.def $@
+
+# PLACED TIMING
+# Slow corner, both modes, ideal clocks and wires estimated from placement.
+walker-timing: $(WALKER_BUILD)/placed.def
+	@mkdir -p $(WALKER_BUILD)/timing
+	@for mode in func shift; do \
+		STAGE=3_place MODE=$$mode SDC=constraints/walker_$$mode.sdc REPORTS=$(WALKER_BUILD)/timing \
+			FLOW_HOME=$(FLOW_HOME) $(walker_layout) flow/report_timing.tcl > $(WALKER_BUILD)/timing/$$mode.log 2>&1 \
+			|| { tail -20 $(WALKER_BUILD)/timing/$$mode.log; exit 1; }; \
+		grep "slow: setup" $(WALKER_BUILD)/timing/$$mode.log; \
+	done
+
+# CI
+# Through global placement: constraints in both modes, macros, supplies, the
+# floorplan targets and the SLVT share, then the placed netlist against the RTL.
+walker-ci: walker-check walker-equiv
+
+walker-check: $(WALKER_BUILD)/global_place.def
+	@mkdir -p $(WALKER_BUILD)/checks
+	@for mode in func shift; do \
+		STAGE=3_3_place_gp MODE=$$mode SDC=constraints/walker_$$mode.sdc $(walker_layout) \
+			flow/check_constraints.tcl > $(WALKER_BUILD)/checks/$$mode.log 2>&1; status=$$?; \
+		grep -E "^(check|FAIL|  )" $(WALKER_BUILD)/checks/$$mode.log; \
+		[ $$status = 0 ] || exit 1; \
+	done
+	@GRID_BEFORE_PLACEMENT=1 STAGE=3_3_place_gp $(walker_layout) flow/check_layout.tcl \
+		> $(WALKER_BUILD)/checks/layout.log 2>&1; status=$$?; \
+		grep -E "^(check|FAIL|  )" $(WALKER_BUILD)/checks/layout.log; [ $$status = 0 ]
+	python3 scripts/check_floorplan.py --config flow/walker/config.mk \
+		--floorplan $(WALKER_BUILD)/floorplan.def --placed $(WALKER_BUILD)/global_place.def \
+		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(MACRO_LEFS)
+	python3 scripts/slvt_share.py walker=$(WALKER_BUILD)/global_place.def
+
+walker-equiv: $(WALKER_BUILD)/global_place.def
+	@mkdir -p $(WALKER_BUILD)/checks
+	STAGE=3_3_place_gp NETLIST=$(WALKER_BUILD)/checks/global_place.v $(walker_layout) flow/save_netlist.tcl
+	$(call prove_equal,walker,"$(WALKER_RTL)",$(WALKER_BUILD)/checks/global_place.v,\
+		$(WALKER_BUILD)/equiv,$(WALKER_BUILD)/synth/stages,scan_en=0,scan_out)
+
+# EARLY SIGN-OFF
+walker-early: $(WALKER_BUILD)/placed.def
+	signoff run signoff/walker.toml --early $(WALKER_BUILD)/placed.def --out $(WALKER_BUILD)/so_early
+
+walker-clean:
+	rm -rf $(WALKER_BUILD)

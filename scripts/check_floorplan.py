@@ -1,0 +1,316 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+UTILISATION = 53.0
+UTILISATION_TOLERANCE = 1.0
+CHANNEL = 18.0
+HALO = 2.0
+TOP_SIGNAL_LAYER = "M6"
+SUPPLY_PIN_LAYER = "M6"
+PIN_ORDER = [
+    "clk", "rst_n", "req_valid", "req_kind", "req_addr", "req_word", "req_epoch", "req_tag",
+    "req_data", "resp_valid", "resp_data", "resp_init_done", "scan_en", "scan_in", "scan_out",
+]
+MACRO_ROWS = {"fakeram7_64x256": "north", "fakeram_256x64": "south"}
+
+
+def read_make(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*:?=\s*(.*?)\s*$", line)
+        if match:
+            text = match.group(2)
+            text = re.sub(r"\$\(([A-Z_0-9]+)\)", lambda m: values.get(m.group(1), m.group(0)), text)
+            values[match.group(1)] = text
+    return values
+
+
+def read_lef(paths):
+    sizes = {}
+    name = None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                sizes[name] = {"width": 0.0, "height": 0.0, "class": ""}
+            elif name and words[0] == "CLASS":
+                sizes[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                sizes[name]["width"] = float(words[1])
+                sizes[name]["height"] = float(words[3])
+            elif words == ["END", name]:
+                name = None
+    return sizes
+
+
+class Def:
+    def __init__(self, path):
+        text = open(path).read()
+        self.scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [float(v) / self.scale for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+        self.die = die
+        self.rows = []
+        for match in re.finditer(r"^ROW (\S+) \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, count, step = int(match.group(2)), int(match.group(3)), int(match.group(4)), int(match.group(6))
+            self.rows.append((match.group(1), x / self.scale, y / self.scale, (x + count * step) / self.scale))
+        self.components = {}
+        for entry in self.section(text, "COMPONENTS"):
+            words = entry.split()
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+            location = (int(place.group(2)) / self.scale, int(place.group(3)) / self.scale, place.group(4)) if place else None
+            self.components[unescape(words[1])] = (words[2], location)
+        self.pins = {}
+        for entry in self.section(text, "PINS"):
+            name = unescape(entry.split()[1])
+            layer = re.search(r"\+ LAYER (\S+)", entry)
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", entry)
+            use = re.search(r"\+ USE (\S+)", entry)
+            self.pins[name] = {
+                "layer": layer.group(1) if layer else None,
+                "at": (int(place.group(2)) / self.scale, int(place.group(3)) / self.scale) if place else None,
+                "use": use.group(1) if use else "SIGNAL",
+            }
+        self.nets = {}
+        for entry in self.section(text, "NETS"):
+            name = unescape(entry.split()[1])
+            self.nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", entry)]
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        if not match:
+            return []
+        return [entry.strip() for entry in match.group(1).split(";") if entry.strip().startswith("-")]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Checks:
+    def __init__(self):
+        self.failed = []
+
+    def verdict(self, name, problems, figure=""):
+        if problems:
+            self.failed.append(name)
+            print(f"FAIL {name}: {len(problems)} problem(s){figure}")
+            for problem in problems[:20]:
+                print(f"  {problem}")
+        else:
+            print(f"check {name}: pass{figure}")
+
+
+def overlap(a0, a1, b0, b1):
+    return min(a1, b1) - max(a0, b0)
+
+
+def macros_of(layout, lef):
+    found = []
+    for name, (master, location) in layout.components.items():
+        if lef.get(master, {}).get("class") == "BLOCK" and location:
+            x, y, orientation = location
+            found.append((name, master, x, y, x + lef[master]["width"], y + lef[master]["height"], orientation))
+    return found
+
+
+def check_utilisation(checks, floorplan, lef, core):
+    area = 0.0
+    for master, location in floorplan.components.values():
+        if master in lef and not lef[master]["class"].startswith("CORE SPACER"):
+            area += lef[master]["width"] * lef[master]["height"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    value = 100 * area / core_area
+    problems = []
+    if abs(value - UTILISATION) > UTILISATION_TOLERANCE:
+        problems.append(f"{value:.1f}% of the core, target {UTILISATION}% within {UTILISATION_TOLERANCE}")
+    checks.verdict("utilisation at placement start", problems, f" ({value:.1f}%)")
+
+
+def check_macros(checks, layout, lef, core):
+    macros = macros_of(layout, lef)
+    problems = []
+    # The rule array closes the north edge and the node band the south edge,
+    # with the whole array above the band.
+    north = [m for m in macros if MACRO_ROWS.get(m[1]) == "north"]
+    south = [m for m in macros if MACRO_ROWS.get(m[1]) == "south"]
+    if north and abs(max(m[5] for m in north) - core[3]) > 0.3:
+        problems.append("the rule array does not reach the north edge")
+    if south and abs(min(m[3] for m in south) - core[1]) > 0.3:
+        problems.append("the node band does not reach the south edge")
+    if north and south and min(m[3] for m in north) < max(m[5] for m in south):
+        problems.append("the rule array reaches down into the node band")
+    for name, master, x0, y0, x1, y1, orientation in macros:
+        if orientation not in ("N", "FN"):
+            problems.append(f"{name} is {orientation}, not R0 or MY")
+        # Keep-out: a gap to the core edge holds tapped rows or is closed.
+        for gap, edge in ((x0 - core[0], "west"), (core[2] - x1, "east"), (y0 - core[1], "south"), (core[3] - y1, "north")):
+            if 0.3 < gap < 14.0 + HALO and edge in ("west", "east"):
+                problems.append(f"{name} leaves {gap:.2f} um to the {edge} edge, too short for a tapped row")
+    for first in macros:
+        for second in macros:
+            if first[0] >= second[0]:
+                continue
+            dx = max(first[2], second[2]) - min(first[4], second[4])
+            dy = overlap(first[3], first[5], second[3], second[5])
+            dy_gap = max(first[3], second[3]) - min(first[5], second[5])
+            if dx < 0 and dy > 0:
+                problems.append(f"{first[0]} overlaps {second[0]}")
+            elif dy > 0 and 0.01 < dx < CHANNEL:
+                problems.append(f"{first[0]} and {second[0]} are {dx:.2f} um apart, less than a {CHANNEL} um channel")
+            elif overlap(first[2], first[4], second[2], second[4]) > 0 and 0.3 < dy_gap < 14.0 + 2 * HALO:
+                problems.append(f"{first[0]} and {second[0]} leave {dy_gap:.2f} um between them")
+    # Pins face a channel: a mirrored macro's east edge and an unmirrored one's
+    # west edge look at the other column of their pair.
+    for name, master, x0, y0, x1, y1, orientation in macros:
+        facing = [m for m in macros if m[0] != name and m[1] == master and overlap(y0, y1, m[3], m[5]) > 0
+                  and (orientation == "FN" and m[6] == "N" and abs(m[2] - x1 - CHANNEL) < CHANNEL * 0.2
+                       or orientation == "N" and m[6] == "FN" and abs(x0 - m[4] - CHANNEL) < CHANNEL * 0.2)]
+        if not facing:
+            problems.append(f"{name} ({orientation}) has its pins towards no channel of its pair")
+    # No row under a macro or inside its halo.
+    for row, rx0, ry, rx1 in layout.rows:
+        for name, master, x0, y0, x1, y1, orientation in macros:
+            if overlap(rx0, rx1, x0 - HALO, x1 + HALO) > 0.001 and overlap(ry, ry + 0.27, y0 - HALO, y1 + HALO) > 0.001:
+                problems.append(f"row {row} enters the halo of {name}")
+                break
+    checks.verdict("macro placement, keep-outs and channels", problems, f" ({len(macros)} macros)")
+
+
+def check_pins(checks, layout):
+    problems = []
+    west = layout.die[0]
+    signal = {name: pin for name, pin in layout.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    order = []
+    for name, pin in signal.items():
+        base = re.match(r"([^\[]+)(?:\[(\d+)\])?$", name)
+        if base.group(1) not in PIN_ORDER:
+            problems.append(f"{name} has no place in the pin order")
+            continue
+        if not pin["at"] or abs(pin["at"][0] - west) > 0.5:
+            problems.append(f"{name} is not on the west edge")
+            continue
+        if pin["layer"] not in ("M4", "M6"):
+            problems.append(f"{name} is on {pin['layer']}")
+        order.append(((PIN_ORDER.index(base.group(1)), int(base.group(2) or 0)), pin["at"][1], name))
+    expected = sorted(order)
+    by_height = sorted(order, key=lambda entry: entry[1])
+    for want, got in zip(expected, by_height):
+        if want[2] != got[2]:
+            problems.append(f"{got[2]} stands where {want[2]} belongs, south to north")
+            break
+    for name, pin in layout.pins.items():
+        if pin["use"] in ("POWER", "GROUND") and pin["layer"] != SUPPLY_PIN_LAYER:
+            problems.append(f"supply pin {name} is on {pin['layer']}, not {SUPPLY_PIN_LAYER}")
+    checks.verdict("pin sides and order", problems, f" ({len(order)} signal pins)")
+
+
+def check_chains(checks, layout, chains):
+    drivers = {}
+    sinks = defaultdict(list)
+    for net, terminals in layout.nets.items():
+        for inst, pin in terminals:
+            if pin in ("QN", "Y") or inst == "PIN" and pin.startswith("scan_in"):
+                drivers[net] = (inst, pin)
+            sinks[net].append((inst, pin))
+    net_of = {}
+    for net, terminals in layout.nets.items():
+        for terminal in terminals:
+            net_of[terminal] = net
+    scan_flops = {name for name, (master, _) in layout.components.items() if master.startswith("SDF")}
+    problems = []
+    lengths = []
+    seen = set()
+    for chain in range(chains):
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        length = 0
+        while net:
+            following = [inst for inst, pin in sinks[net] if pin == "SI"]
+            ends = [(inst, pin) for inst, pin in sinks[net] if inst == "PIN" and pin == f"scan_out[{chain}]"]
+            if len(following) > 1:
+                problems.append(f"chain {chain} forks at net {net}")
+                break
+            if not following:
+                buffers = [inst for inst, pin in sinks[net] if pin == "A" and not layout.components[inst][0].startswith("SDF")]
+                out = [net_of.get((inst, "Y")) for inst in buffers]
+                if any(("PIN", f"scan_out[{chain}]") in sinks.get(o, []) for o in out) or ends:
+                    lengths.append(length)
+                else:
+                    problems.append(f"chain {chain} ends at net {net} without reaching scan_out[{chain}]")
+                break
+            flop = following[0]
+            if flop in seen:
+                problems.append(f"chain {chain} meets {flop} twice")
+                break
+            seen.add(flop)
+            length += 1
+            net = net_of.get((flop, "QN"))
+        else:
+            problems.append(f"chain {chain} has no scan_in[{chain}] net")
+    missing = scan_flops - seen
+    if missing:
+        problems.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    if len(lengths) == chains and max(lengths) - min(lengths) > 1:
+        problems.append(f"chain lengths {lengths} differ by more than one")
+    checks.verdict("scan chains and balance", problems, f" ({chains} chains of {lengths})")
+
+
+def check_layers(checks, settings):
+    problems = []
+    if settings.get("MAX_ROUTING_LAYER") != TOP_SIGNAL_LAYER:
+        problems.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {TOP_SIGNAL_LAYER}")
+    if settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2"):
+        problems.append(f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}")
+    checks.verdict("routing layers", problems)
+
+
+def check_taps(checks, floorplan, lef):
+    taps = defaultdict(list)
+    for master, location in floorplan.components.values():
+        if location and lef.get(master, {}).get("class") == "CORE WELLTAP":
+            taps[round(location[1], 3)].append(location[0])
+    problems = []
+    for row, x0, y, x1 in floorplan.rows:
+        if not any(x0 - 0.001 <= x < x1 for x in taps.get(round(y, 3), [])):
+            problems.append(f"row {row} ({x1 - x0:.2f} um at y {y:.2f}) has no tap")
+    checks.verdict("a tap in every row segment", problems, f" ({len(floorplan.rows)} segments)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_make(args.config)
+    lef = read_lef(args.lef)
+    floorplan = Def(args.floorplan)
+    placed = Def(args.placed)
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+    checks = Checks()
+
+    die = [float(v) for v in settings["DIE_AREA"].split()]
+    checks.verdict("outline", [] if all(abs(a - b) < 0.001 for a, b in zip(die, placed.die)) else
+                   [f"the die is {placed.die}, the settings give {die}"])
+    check_utilisation(checks, floorplan, lef, core)
+    check_macros(checks, placed, lef, core)
+    check_pins(checks, placed)
+    check_chains(checks, placed, int(settings["SCAN_CHAINS"]))
+    check_layers(checks, settings)
+    check_taps(checks, floorplan, lef)
+
+    if checks.failed:
+        print(f"check_floorplan.py: {len(checks.failed)} check(s) failed")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
