@@ -163,6 +163,7 @@ flit. Its other header fields are ignored. Key flits and reads may come
 between the two flits of a write. Both halves of the 128-bit object are
 written together once the high flit arrives, in every walker. A write of
 node address 512 or above (bit 99 set) writes nothing and returns status 2.
+It neither waits nor changes the epoch, whatever its flags.
 
 Every command returns exactly one response, with the sequence number of
 the flit that opened it. A command whose flits break the order below
@@ -198,7 +199,10 @@ dispatched and whose results have not yet left the result queue for the
   is zero, and is then broadcast. The epoch does not change.
 - With both flags set, the write waits once and then acts as a swap.
 
-While a write waits, the input stalls and nothing behind it is taken. Keys
+A write waits when its high flit is at the head of the input. While it
+waits, the input stalls and nothing behind it is taken. The response queue
+of the configuration decoder holds four responses, and a write or a bad
+command is also held at the head while that queue is full. Keys
 that are already dispatched go on and return their results, so the wait
 ends by itself. Software builds a new subtree in nodes that no lookup can
 reach, points a parent at it with one ``swap`` write, and writes the old

@@ -153,8 +153,24 @@ Writes at the walker:
   new rule into it and writes it back, and is done within six edges of
   capture. Leaf reads wait while the port is busy. The top spaces rule
   writes by at least four cycles, so one is in flight at a time.
-- node read and rule read take a context like a key, read the object
-  through the node or rule port in order behind earlier writes, and return
-  32 bits in the result register.
+- node read and rule read take a context like a key and read the object
+  in order behind earlier writes. A node read takes the issue slot at edge
+  2 through the write port, as a node write does, so that a later node
+  write cannot overtake it. Its word then reaches the result register
+  through the rule port. A rule read goes to the rule port ahead of leaf
+  reads.
+- the top sends at least one cycle with no request to a walker between two
+  rule writes, which the low flit of every write gives. The four-cycle
+  spacing alone does not keep rule reads in order: three reads squeezed
+  between two rule writes four edges apart would let the third return the
+  later write's data. An assertion in the walker fires if this input rule
+  is broken.
+- when read data and a lookup result want the result register in the same
+  cycle, the lookup result goes first and the read waits in its context.
+  At the rule port the write port goes first, then waiting rule reads, then
+  a new rule read, then the leaf from the cut stage, then waiting leaves by
+  lowest context index. A waiting leaf can therefore wait as long as
+  configuration traffic keeps the port busy, which ends when that traffic
+  stops.
 - after reset, the sweep writes all node and rule words, 256 cycles, and
   then raises ``resp_init_done``.
