@@ -1,0 +1,250 @@
+Top floorplan
+=============
+
+The top ``sukhona_fc`` places the hardened walker six times, in two columns
+of three beside a north-south spine 40 um wide. The west column is mirrored
+(MY) and the east column is in master orientation (R0), so that the walker
+pins of both columns face the spine. ``u_walker0`` and ``u_walker1`` form row 1
+at the south, ``u_walker2`` and ``u_walker3`` row 2, and ``u_walker4`` and
+``u_walker5`` row 3. The top's own logic sits at the south end of the spine,
+under the pins, and the spine registers of row 3 sit in the spine at the
+height of the row 2 walker pins. Signals use M1 to M7, and M8 and M9 carry
+only the supply mesh.
+
+The floorplan is generated, not typed in. ``flow/sukhona_fc/floorplan.py``
+reads the synthesized netlist and the walker abstract in OpenROAD's Python,
+finds the walkers as the instances of a block master, and writes the
+outline, the walker places, the pins, the placement regions and the bump
+origin for the flow's hooks.
+
+Rows from the data flow
+-----------------------
+
+The rows follow the request path rather than the instance names. The script
+traces each walker's payload pin (``req_data[0]``) back to the register that
+drives it. A walker whose payload register is itself loaded from another
+walker's payload register sits one spine stage further out, and goes to
+row 3. The others are fed straight from the dispatch register and fill rows
+1 and 2 in index order, even index in the west column. The script stops if
+it does not find four near walkers and two far ones, so a change to the
+dispatch or spine RTL cannot silently move a walker.
+
+Outline
+-------
+
+The outline follows the walker abstract. With every channel at 10 um, the
+height is fixed by the three rows, and the edge channels are then chosen to
+give a 4:5 outline. With the walker at 190.458 by 170.37 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - height, 10 + 3 x 170.37 + 2 x 10 + 10
+     - 551.34 um
+   * - width, 0.8 x height
+     - 441.07 um
+   * - edge channels, (441.07 - 2 x 190.458 - 40) / 2
+     - 9.99 um
+   * - die and core, snapped to the site grid
+     - 440.856 by 551.34 um (W:H 0.800)
+
+The core equals the die. ``place_macro`` moves each walker by up to 0.05 um
+so that its pins land on tracks, which leaves these channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+   * - south edge to row 1
+     - 10.03 um
+   * - row 1 to row 2, row 2 to row 3
+     - 9.97 um, 10.01 um
+   * - row 3 to north edge
+     - 10.22 um
+   * - west edge, east edge
+     - 9.99 um, 9.94 um
+   * - spine
+     - 40.01 um
+
+All are plain channels without macros and stay under the 12 um limit.
+Rows are cut 2 um around each walker, and every row piece gets an end cap
+tap at both ends plus taps at 25 um, so the short pieces in the edge
+channels are tapped too. Utilisation, taken as standard cells, taps and
+macros over the core, is 81% at placement, almost all of it walkers (80%).
+
+Spine and regions
+-----------------
+
+The spine carries the downstream bus (160 payload bits, a valid for each
+walker and the piped reset) north from the dispatch register to the row 2
+walkers and to the spine stage, and the upstream results (66 bits for each
+walker) south to the merge. Through row 1 that is about 430 vertical wires,
+against over 2,000 free tracks on M3, M5 and M7 in the 36 um between the
+halos.
+
+Two inclusive placement regions hold the top's logic where the plan puts
+it. Repair buffers and other cells may still enter them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Members
+     - Box
+   * - ``spine_stage``
+     - registers next to the row 3 walker pins and to no other walker, with
+       the logic that only they feed or read
+     - the spine between the halos, over the span of the row 2 walker pins
+   * - ``south_logic``
+     - every other cell of the netlist
+     - the spine between the halos, from the south edge up to the height
+       that the cells need at 55% density after scan and repair
+
+The spine registers are found by the same tracing as the rows, not by
+their module name. At the last run these were 291 registers and 616 other
+cells, and the south region was 111.78 um tall.
+
+Pins
+----
+
+All 223 signal pins sit on the south edge on M5, at a pitch of 0.144 um
+(three tracks), in the order of the interface specification from west to
+east, each bus in bit order. The band is 32 um long and is placed so that
+``clk`` lies exactly at the middle of the south edge, where the clock trunk
+starts up the spine. The band runs from 20.7 um west of the middle to 11.2
+um east of it, so that it stays within the spine but for its first six
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+   * - scan in
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[11]``
+   * - reset
+     - ``rst_n``
+   * - parser input
+     - ``rx_valid``, ``rx_data[0]`` to ``rx_data[127]``, ``rx_ready``
+   * - clock
+     - ``clk``
+   * - action output
+     - ``tx_ready``, ``tx_valid``, ``tx_data[0]`` to ``tx_data[63]``
+   * - scan out
+     - ``scan_out[0]`` to ``scan_out[11]``
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Where
+   * - M1, M2
+     - rails on every row
+     - spine and channels
+   * - M5, M6
+     - 0.12 and 0.288 um straps at 5.4 um for each net
+     - spine and channels, as in the walker
+   * - M7
+     - 0.544 um straps at 10.8 um for each net, running north
+     - the whole die, joined to the walkers' M6 supply pins
+   * - M8
+     - 1.6 um straps at 8 um for each net, running east
+     - the whole die
+   * - M9
+     - 1.6 um straps at 8 um for each net, running north
+     - the whole die; these are the supply pins
+
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
+0.114 um, because the default via arrays on both are known to fail
+sign-off. The walker grid is a macro grid with only the M6 to M7 connection,
+so the top's M7 straps drop onto every crossing with a walker supply pin.
+
+Bump map
+--------
+
+The package assumption is a VDD and a VSS bump on a 40 um pitch for each
+rail, the two rails offset by 20 um in both directions. The array is centred
+on the die with every bump at least 10 um from an edge, which leaves room for
+a 16 um pad. Each bump sits on the centre of an M9 strap of its own net,
+which the 8 um mesh pitch allows because the VSS straps lie 4 um east of the
+VDD straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - y (um)
+     - Bumps
+   * - VDD
+     - 10.428 + 40 i, i = 0 to 10
+     - 15.67 + 40 j, j = 0 to 13
+     - 154
+   * - VSS
+     - 30.428 + 40 i, i = 0 to 10
+     - 35.67 + 40 j, j = 0 to 12
+     - 143
+
+The origin moves with the outline. ``floorplan.py`` writes the list as
+``bumps.csv`` beside the floorplan, and the same points go to sign-off as
+the supply sources, one on M9 at the centre of each bump.
+
+A first estimate of the static drop on the placed top, with each walker at
+104 mW (64 mW of SRAMs and 40 mW of logic) drawn at its supply pins and one
+feed point a bump, gave 0.98% on VDD and 1.09% on VSS at the slow corner,
+against the top's share of 1.5%. With each bump fed over a 16 um square both
+fell to 0.58%. The walkers' own drop comes on top of these figures.
+
+Scan
+----
+
+Every flip-flop is swapped for its scan twin once the outline exists, and
+scan_en reaches every SE pin. The RTL already routes top chain ``2w``
+through walker ``w`` chains 0 and 1, and chain ``2w+1`` through its chains 2
+and 3, to ``scan_out``. After a first global placement, the top's own flops
+are cut into twelve segments of equal length and each is put between the
+walker pin that drives ``scan_out[k]`` and that port. The segments of the
+row 3 walkers take the highest flops, which include the spine stage, and
+those of row 1 the lowest. Each segment sweeps strips 8 um wide, alternately
+down and up, and ends in a buffer that drives its port. At the last run the
+segments held 275 or 276 flops each. Placement then starts again with the
+chains in the netlist, and repair builds a buffer tree of seven levels on
+scan_en.
+
+Timing at placement
+-------------------
+
+The walker views come from the walker's placed database, before its clock
+tree, so the figures below are estimates with ideal clocks at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - ``func``
+     - 18.8 ps
+     - 0
+     - 21.0 ps
+   * - ``shift``
+     - 5172.7 ps
+     - 0
+     - 21.1 ps
+
+The worst setup paths run from the dispatch register at the south to the
+upper ``req_data`` pins of the row 2 walkers, about 300 um away. The flow
+constraints give the scan paths into the walkers and ``scan_en`` ten cycles
+of setup, since they carry only shift data.
+
+Not yet done: the clock tree, routing, the sign-off analysis of the drop on
+this grid, and a check of the top's floorplan targets in CI.
