@@ -93,7 +93,9 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
        against the estimate of 24,000.
      - note
      - The first synthesis counts the cells and sets ``CONTEXTS``, and the
-       planned size is corrected if no value reaches the estimate.
+       planned size is corrected if no value reaches the estimate. It gave
+       10,268 cells at 8 and 12,092 at 12, so ``CONTEXTS`` is 12 and the
+       plan states the measured size.
      - synthesis cell count in the run table
    * - 10
      - Key K of epoch 0 hits rule 5, and a swap makes epoch 1 current. With

@@ -38,7 +38,8 @@ Levels and names
 There is one clock, ``clk``, and two modes: ``func`` with ``scan_en`` low at
 1.0 ns, and ``shift`` with ``scan_en`` high at 10 ns. The reset ``rst_n`` is
 synchronous and active low. The sizing parameter is ``CONTEXTS`` in
-``sukhona_pkg``, planned at 8 and accepted from 6 to 12.
+``sukhona_pkg``, accepted from 6 to 12. The plan started at 8, and the first
+synthesis set it to 12, as the budgets below explain.
 
 Walker pipeline
 ---------------
@@ -124,7 +125,7 @@ as the difference between trees of two depths.
 Throughput
 ----------
 
-At 8 contexts a walker issues one node read per cycle. With trees eight deep
+With 8 or more contexts a walker issues one node read per cycle. With trees eight deep
 a lookup needs eight reads, so each walker completes one lookup every 8
 cycles, and six walkers give 0.75 lookups a cycle, 750 M lookups/s at 1.0
 GHz. This needs every node-read slot filled in steady state, so the
@@ -132,11 +133,13 @@ scheduler issues in every cycle in which a context is ready.
 
 A lookup holds its context from the load (walker edge 1) to the result
 register (walker edge 36), 35 cycles. At one lookup every 8 cycles that is
-4.4 contexts busy on average, so 6 contexts would already sustain the rate
-and 8 leave room for the load and the rule stage. A credit is out from the
-dispatch (edge 1) to the exit of the merge FIFO (edge 40 at the far row),
-39 cycles, so 8 credits per walker allow 1.2 lookups a cycle across the six
-and never limit the rate. The parser offers at most one flit a cycle, and
+4.4 contexts busy on average, so 6 contexts would sustain the rate with no
+slack, 8 leave room for the load and the rule stage, and 12 leave more. The
+scheduler picks the oldest ready context, because under round robin all
+contexts move in step and the port idles while their credits come back. A
+credit is out from the dispatch (edge 1) to the exit of the merge FIFO (edge
+40 at the far row), 39 cycles, so 12 credits per walker allow 1.8 lookups a
+cycle across the six and never limit the rate. The parser offers at most one flit a cycle, and
 the dispatcher takes one a cycle, so it has a quarter of its cycles free for
 configuration.
 
@@ -332,10 +335,33 @@ Budgets
      - 400 and 450 ps
      -
 
-An inventory of the planned units gives about 11,000 cells for each walker
-at 8 contexts, half of the estimate. The first synthesis decides, and
-``CONTEXTS`` is then set within 6 to 12 to come nearest 24,000. If no value
-reaches it, the planned size is corrected here and nothing is padded.
+An inventory of the planned units gave about 11,000 cells for each walker
+at 8 contexts, half of the estimate, and the first synthesis confirmed it.
+Each context costs about 460 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - walker cells
+     - registers
+   * - 6
+     - 9,350
+     - 2,579
+   * - 8
+     - 10,268
+     - 2,894
+   * - 12
+     - 12,092
+     - 3,543
+
+No value within 6 to 12 reaches the estimate, so ``CONTEXTS`` is set to 12,
+the nearest, and the planned size is corrected rather than padded. At 12
+contexts the top synthesizes to 15,956 cells of its own (the merge FIFOs
+grow with the contexts), and the block to about 88,500 cells before taps,
+clock tree and repair, against the estimate of 158,000. The cell estimates
+in the table above are kept as the specification's figures, and the
+measured ones are reported beside them.
 
 Verification
 ------------

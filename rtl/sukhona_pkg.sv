@@ -2,7 +2,7 @@
 package sukhona_pkg;
 
   // SIZING
-  localparam int CONTEXTS = 8;
+  localparam int CONTEXTS = 12;
   localparam int WALKERS = 6;
   localparam int CONTEXT_W = $clog2(CONTEXTS);
   localparam int INFLIGHT_W = $clog2(WALKERS * CONTEXTS + 1);

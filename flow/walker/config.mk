@@ -21,10 +21,11 @@ export SDC_FILE = $(PROJECT)/constraints/walker_flow.sdc
 # FLOORPLAN
 # The outline comes from the first synthesis at 53% utilisation and the top's
 # 4:5 aspect, as the walker floorplan note derives.
-WALKER_WIDTH = 190.458
-WALKER_HEIGHT = 170.370
+WALKER_WIDTH = 192.726
+WALKER_HEIGHT = 172.260
 export DIE_AREA = 0 0 $(WALKER_WIDTH) $(WALKER_HEIGHT)
 export CORE_AREA = 0 0 $(WALKER_WIDTH) $(WALKER_HEIGHT)
+export PRE_FLOORPLAN_TCL = $(WALKER_FLOW)/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(WALKER_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/macros.tcl
@@ -32,6 +33,12 @@ export MACRO_CHANNEL = 18.5
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(WALKER_FLOW)/pdn.tcl
+
+# PORT REGISTERS
+# The registers behind the pins are fixed in a band along the west edge once
+# the taps and grid are in.
+export POST_PDN_TCL = $(WALKER_FLOW)/port_registers.tcl
+export PORT_REGISTER_BAND = 6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
