@@ -20,8 +20,23 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 350 $inputs
-set_input_delay {*}$outside -min 20 $inputs
-set_output_delay {*}$outside -max 350 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Request and response
+# The walker keeps 100 ps behind each pin for its port register and gives the
+# rest of the cycle to the top's spine wiring.
+set requests [get_ports {rst_n req_*}]
+set_input_delay {*}$outside -max 870 $requests
+set_input_delay {*}$outside -min 20 $requests
+set responses [get_ports resp_*]
+set_output_delay {*}$outside -max 870 $responses
+set_output_delay {*}$outside -min 0 $responses
+
+# Scan
+# scan_en reaches every flop and SRAM enable through a buffer tree, which a
+# 100 ps share would put out of reach. It and the chain ends keep 350 ps, and
+# they are timed for real only in shift mode.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 350 $scan_inputs
+set_input_delay {*}$outside -min 20 $scan_inputs
+set_output_delay {*}$outside -max 350 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

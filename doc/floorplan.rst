@@ -4,7 +4,7 @@ Walker floorplan
 The walker is one hardened block, placed six times at the top. In its master
 orientation all signal pins sit on the west edge, which faces the spine. The
 twelve SRAMs close the north and south edges, and the logic lies between
-them and the pins. The outline is 190.458 by 170.370 um (631 rows), the core
+them and the pins. The outline is 192.726 by 172.260 um (638 rows), the core
 is the whole die, and signals use M1 to M6.
 
 Macros
@@ -33,27 +33,27 @@ half's 2:1 mux. The band is flush with the south and east edges.
      - South edge (um)
      - Orientation
    * - rule, half 0, banks 0 and 1
-     - 20.458
-     - 76.752 and 123.552
+     - 22.726
+     - 78.624 and 125.424
      - MY
    * - rule, half 0, banks 2 and 3
-     - 72.208
-     - 76.752 and 123.552
+     - 74.476
+     - 78.624 and 125.424
      - R0
    * - rule, half 1, banks 0 and 1
-     - 105.458
-     - 76.752 and 123.552
+     - 107.726
+     - 78.624 and 125.424
      - MY
    * - rule, half 1, banks 2 and 3
-     - 157.208
-     - 76.752 and 123.552
+     - 159.476
+     - 78.624 and 125.424
      - R0
    * - node, half 0, bank 0 and bank 1
-     - 86.578 and 121.798
+     - 88.846 and 124.066
      - 0
      - MY and R0
    * - node, half 1, bank 0 and bank 1
-     - 138.518 and 173.738
+     - 140.786 and 176.006
      - 0
      - MY and R0
 
@@ -61,10 +61,11 @@ Every channel between facing macros is 18.5 um. After the 2 um halo on
 each side its rows are 14.5 um long, which is over the 14 um below which
 rows beside a macro get no tap cells. The backs of the two rule groups abut,
 and so do the backs of the two node pairs, so no short rows appear there.
-The strip west of the rule array is 20.5 um wide and its rows are 18.5 um.
+The strip west of the rule array is 22.7 um wide and its rows are 20.7 um.
 Between the node band (top at 42 um) and the rule array (bottom at
-76.8 um) a full-width band of 34.8 um takes the node register, the cut
-logic, the context store, the write port and the result register. The
+78.6 um) a full-width band of 36.6 um takes the node register, the cut
+logic, the context store and the write port. The port registers stand in
+a band of their own along the west edge, described below. The
 floorplan script finds each SRAM by its master and reads its deep and wide
 bank from the instance path (``d0`` and ``w1`` in ``u_rule_bank_d0_w1``),
 so it needs no list of names.
@@ -76,7 +77,7 @@ Pins
 ----
 
 The 238 signal pins are on M4 at the west edge, spread evenly from 2 um
-above the south corner to 2 um below the north corner, about 0.70 um apart.
+above the south corner to 2 um below the north corner, about 0.71 um apart.
 From south to north they follow the order below, each bus from bit 0 up.
 Requests enter at the south half, next to the context store and the node
 loop, and responses leave at the north half, next to the rule stage.
@@ -99,13 +100,42 @@ loop, and responses leave at the north half, next to the rule stage.
 The top mirrors the west column of walkers (MY), which keeps this order from
 south to north in both columns.
 
+Port registers
+--------------
+
+Every walker input and output is registered at the pin edge, so the wire
+from a pin to its register should be short. The port registers are placed
+with the floorplan, after the taps and the power grid, and fixed before
+global placement, so that the placer builds the logic behind them instead
+of drawing them inwards. A script finds them from the port nets, following
+buffers and inverters, and needs no names:
+
+- input registers: every register that takes ``rst_n`` or a ``req_`` field
+  on D (162),
+- output registers: every register that drives a ``resp_`` pin, through
+  the inverter after its QN (64). ``resp_data[43:42]`` are tied to zero and
+  have none.
+
+The clock, ``scan_en`` and the scan pins reach no D pin and no register, so
+they drop out. Each register goes into the free row nearest to its pin,
+from the first site past the end cap, inside a band 6 um wide along the
+west edge (``PORT_REGISTER_BAND``). With one pin every 2.6 rows, each
+register lands in its pin's own row or the next one. The port buffer that
+placement adds at each pin sits between the pin and the register.
+
+The wire that the ports no longer carry moves inside. The four compares and
+the priority pick now reach the result register at the west edge, and the
+input registers feed the context store from there. Both fit in the cycle
+after repair (see Results). CI checks that every port register lies within
+6 um of the west edge and of its pin's height.
+
 Outline and aspect
 ------------------
 
 Utilisation is counted as the sign-off report counts it: standard cells
 after the scan swap, taps and macros, over the core, at the start of
-placement. The target is 53%. The first synthesis of the walker at
-``CONTEXTS`` 8 (10,033 cells, 2,882 of them registers) gave the figures
+placement. The target is 53%. The synthesis of the walker at
+``CONTEXTS`` 12 (12,109 cells, 3,543 of them registers) gave the figures
 below.
 
 .. list-table::
@@ -114,15 +144,15 @@ below.
    * - Item
      - Area (um2)
    * - standard cells with scan flops, at placement start
-     - 1,819
+     - 2,214
    * - taps and end caps
-     - 117
+     - 120
    * - 4 ``fakeram_256x64`` and 8 ``fakeram7_64x256``
      - 15,258
    * - sum
-     - 17,194
+     - 17,592
    * - core at 53%
-     - 32,440
+     - 33,192
 
 The aspect comes from the top. It places the walkers in two columns of three
 beside a 40 um spine, with 10 um channels between the rows, at the south and
@@ -133,11 +163,11 @@ height H the top measures
 - height 3H + 4 x 10 = 3H + 40.
 
 A width to height of 4:5 gives 5(2W + 60) = 4(3H + 40), so W = 1.2H - 14.
-With WH = 32,440 um2 this gives H = 170.4 um and W = 190.5 um. The height is
-rounded up to a whole row (631 rows of 0.27 um, 170.370 um) and the width
-then follows to a whole site (190.458 um). The top comes out at 440.9 by
-551.1 um, a ratio of 0.800. The measured utilisation at placement start is
-53.0%. The standard cells fill only about a tenth of the free area, which
+With WH = 33,192 um2 this gives H = 172.25 um and W = 192.7 um. The height
+is rounded up to a whole row (638 rows of 0.27 um, 172.260 um) and the width
+then follows to a whole site (192.726 um). The top comes out at 445.5 by
+556.8 um, a ratio of 0.800. The measured utilisation at placement start is
+53.0%. The standard cells fill only about 13% of the free area, which
 leaves room for the 512-bit rule buses and the hold buffers in front of the
 SRAMs.
 
@@ -148,49 +178,57 @@ when a new synthesis moves utilisation out of 52% to 54%.
 Port budgets
 ------------
 
-The walker's limits give no port budgets, so they are derived here from the
-top's spine wiring. Every walker input and output is registered at the pin
-edge, and the top clocks its dispatch, spine and merge registers together
-with the walker's port registers. Budgets therefore count from the mean
-clock arrival at the walker's registers.
+The walker's limits give no port budgets, so they are set here from what
+the walker needs behind its pins and what the top spends on its spine
+wiring. Budgets count from the mean clock arrival at the registers, since
+the top clocks its dispatch, spine and merge registers together with the
+walker's port registers.
 
-Inputs come from the top's dispatch register for rows 1 and 2 and from the
-spine register at the height of row 2 for row 3. Either path crosses up to
+With the port registers at the pins, the walker needs only the port buffer
+and the register on either side. In its slow-corner timing model a request
+pin needs 46 ps to the setup of its register (``BUFx4`` driver), and a
+response pin follows the clock by 77 ps into 10 fF. We give the walker
+100 ps on each side, and the top the rest of the cycle:
+
+- input delay 1000 - 30 - 100 = 870 ps, where 30 ps is the setup
+  uncertainty,
+- output delay 870 ps in the same way.
+
+The top's placed timing (SS, ideal clocks, wires from placement) fits these
+shares. Inputs come from the top's dispatch register for rows 1 and 2 and
+from the spine register at the height of row 2 for row 3, across up to
 about 200 um of wire. Outputs go to the merge FIFOs at the south end of the
-spine, or to the spine register for row 3, across the same distance. We
-timed the pieces at SS, 0.63 V, 100 C with the LVT library and the
-platform's wire figures for M4 (20 ohm and 0.19 fF per um).
+spine, or to the spine register for row 3. The far cases are the row-2
+walkers.
 
 .. list-table::
    :header-rows: 1
 
-   * - Piece of the outside path
-     - Input (ps)
-     - Output (ps)
-   * - clock to output of the top's register (``DFFHQNx2``)
-     - 67
-     -
-   * - two 100 um stages, each a ``BUFx4`` into 19 fF (62 each)
-     - 124
-     - 124
-   * - distributed wire delay of the two stages (15 each)
-     - 30
-     - 30
-   * - merge FIFO write enable mux and the top's setup time
-     -
-     - 60
-   * - sum, with the 5% late derate
-     - 232
-     - 225
-   * - budget
-     - 350
-     - 350
+   * - Path at the top
+     - Top (ps)
+     - Walker model (ps)
+     - Sum with uncertainty (ps)
+   * - dispatch register to a row-2 ``req_data`` pin
+     - 853
+     - 61 setup at the 300 ps slew that arrives
+     - 944
+   * - row-2 ``resp_valid`` pin to its merge FIFO, with setup
+     - 643
+     - 81 clock to output into 20 fF
+     - 754
 
-The margin of about 120 ps covers the branches of the shared request bus to
-the other walkers of a row pair, detours round the walker corners and
-repeater placement in the spine. Inside the walker the input register then
-has 1000 - 350 - 30 = 620 ps from the pin, and the output register 620 ps to
-the pin, which is far more than a port buffer needs.
+Both top shares stay under 870 ps. The spine wire alone needs far less.
+Two ``BUFx4`` stages of 100 um each take about 230 ps at SS, 0.63 V,
+100 C. The placed top spends more, because one dispatch register drives
+the shared request bus to four walkers and the spine register, and its
+repair stops once a path meets. The model's setup grows with the input
+slew, to about 80 ps at the end of its table (320 ps), which is still within
+the walker's 100 ps.
+
+``scan_en`` reaches every flop's SE and the SRAM enables through a buffer
+tree, which the flow's constraints time at the functional clock. A 100 ps
+share is out of its reach and would stop the repair, so ``scan_en`` and the
+scan chain ends keep 350 ps. They are timed for real only in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -198,10 +236,16 @@ the pin, which is far more than a port buffer needs.
    * - Ports
      - Delay, min and max (ps)
      - Driver and load
-   * - all inputs but ``clk``
+   * - ``rst_n``, ``req_*``
+     - 20 and 870
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``resp_*``
+     - 0 and 870
+     - 10 fF
+   * - ``scan_en``, ``scan_in``
      - 20 and 350
      - ``BUFx4_ASAP7_75t_L``
-   * - all outputs
+   * - ``scan_out``
      - 0 and 350
      - 10 fF
    * - ``clk``
@@ -212,8 +256,10 @@ The minimum input delay of 20 ps is the clock to output of the top's
 register at the fast corner with no wire. The minimum output delay of 0 ps
 takes the top's capture register as needing no hold beyond its clock edge,
 with no wire delay to help. The load of 10 fF is a repeater input and up to
-50 um of wire to it. The same budgets hold in both modes, since the wires do
-not change with the clock.
+50 um of wire to it, which is also the median load that the placed top puts
+on a walker output (the largest is 30 fF, where the model gives 92 ps). The
+same budgets hold in both modes, since the wires do not change with the
+clock.
 
 Power grid
 ----------
@@ -267,7 +313,7 @@ down strips 8 um wide, so that it starts and ends near the scan pins on the
 west edge. ``scan_in[i]`` feeds chain i, and a buffer from its last flop
 drives ``scan_out[i]`` in place of the RTL's tie. Since every link goes from
 QN to SI, the chain inverts at each flop, which the shift test must allow
-for. The four chains hold 723, 724, 723 and 724 flops. The flow's constraints
+for. The four chains hold 885, 886, 886 and 886 flops. The flow's constraints
 leave ``scan_en`` free, so placement builds its buffer tree at the
 functional clock, and the stitch splits any net that still drives more than
 48 SE pins.
@@ -280,20 +326,27 @@ Results
 
    * - Figure
      - Value
-   * - cells after synthesis, ``CONTEXTS`` 8
-     - 10,151, of them 2,894 registers
+   * - cells after synthesis, ``CONTEXTS`` 12
+     - 12,109, of them 3,543 registers
    * - cells after placement, without taps
-     - 12,235
+     - 14,402
    * - SLVT share after placement
-     - 0.1%
+     - 12.4%
    * - utilisation at placement start
      - 53.0%
    * - setup slack, placed, SS, ``func``
-     - +100 ps
+     - +18.8 ps at the response pins, +61.4 ps between registers
    * - setup slack, placed, SS, ``shift``
-     - +9,100 ps
+     - +9,019 ps
+   * - hold slack, placed, SS
+     - +26.9 ps
+   * - request pin to register setup, slow model
+     - 46 to 47 ps
+   * - clock to response pin into 10 fF, slow model
+     - 77 ps
 
 The slacks are from placement with ideal clocks and estimated wires, and
 rest on the typical-only SRAM views with their 10% derate, so they are
-estimates. Clock tree synthesis, hold repair, routing and the static drop
-have not been run on this floorplan yet.
+estimates. The model figures come from the view that the top reads, written
+from the placed walker. Clock tree synthesis, hold repair, routing and the
+static drop have not been run on this floorplan yet.

@@ -46,13 +46,13 @@ $(WALKER_BUILD)/synth/walker.v: $(WALKER_BUILD)/stamps/synth
 	@grep -E "FLOW-040|Warning" $(@D)/synth.log || true
 
 # FLOORPLAN
-# Scan flops, pins, SRAMs, taps and the power grid.
+# Pins, scan flops, SRAMs, taps, the power grid and the port registers.
 walker-floorplan: $(WALKER_BUILD)/floorplan.def
 
 $(WALKER_BUILD)/stamps/floorplan: $(WALKER_BUILD)/synth/walker.v FORCE
 	$(call content_stamp,$(WALKER_BUILD)/synth/walker.v $(WALKER_SDC) flow/asap7.mk \
 		flow/walker/config.mk flow/walker/floorplan.py flow/walker/pins.tcl flow/walker/pdn.tcl \
-		flow/scan_swap.tcl)
+		flow/walker/pre_floorplan.tcl flow/walker/port_registers.tcl flow/scan_swap.tcl)
 
 $(WALKER_BUILD)/floorplan.def: $(WALKER_BUILD)/stamps/floorplan
 	@mkdir -p $(WALKER_RESULTS) $(WALKER_BUILD)/floorplan

@@ -15,6 +15,8 @@ PIN_ORDER = [
     "req_data", "resp_valid", "resp_data", "resp_init_done", "scan_en", "scan_in", "scan_out",
 ]
 MACRO_ROWS = {"fakeram7_64x256": "north", "fakeram_256x64": "south"}
+SCAN_PORTS = ("scan_en", "scan_in", "scan_out")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 
 def read_make(path):
@@ -71,10 +73,12 @@ class Def:
             layer = re.search(r"\+ LAYER (\S+)", entry)
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", entry)
             use = re.search(r"\+ USE (\S+)", entry)
+            direction = re.search(r"\+ DIRECTION (\S+)", entry)
             self.pins[name] = {
                 "layer": layer.group(1) if layer else None,
                 "at": (int(place.group(2)) / self.scale, int(place.group(3)) / self.scale) if place else None,
                 "use": use.group(1) if use else "SIGNAL",
+                "direction": direction.group(1) if direction else None,
             }
         self.nets = {}
         for entry in self.section(text, "NETS"):
@@ -261,6 +265,60 @@ def check_chains(checks, layout, chains):
     checks.verdict("scan chains and balance", problems, f" ({chains} chains of {lengths})")
 
 
+def check_port_registers(checks, layout, band):
+    net_of = {}
+    pins_of = defaultdict(set)
+    for net, terminals in layout.nets.items():
+        for inst, pin in terminals:
+            net_of[(inst, pin)] = net
+            pins_of[inst].add(pin)
+
+    def master(inst):
+        return layout.components[inst][0]
+
+    def fed_by(net):
+        found = []
+        for inst, pin in layout.nets.get(net, []):
+            if inst == "PIN":
+                continue
+            if "CLK" in pins_of[inst] and pin == "D":
+                found.append(inst)
+            elif REPEATER.match(master(inst)) and pin == "A" and (inst, "Y") in net_of:
+                found += fed_by(net_of[(inst, "Y")])
+        return found
+
+    def driving(net):
+        for inst, pin in layout.nets.get(net, []):
+            if inst == "PIN" or pin not in ("Q", "QN", "Y"):
+                continue
+            if "CLK" in pins_of[inst]:
+                return [inst]
+            if REPEATER.match(master(inst)) and (inst, "A") in net_of:
+                return driving(net_of[(inst, "A")])
+        return []
+
+    # Every registered port has its register in the band along the west edge,
+    # and no further from its pin in height than the band is wide.
+    problems = []
+    count = 0
+    west = layout.die[0]
+    for name, pin in layout.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or name.split("[")[0] in SCAN_PORTS or not pin["at"]:
+            continue
+        net = net_of.get(("PIN", name))
+        if not net:
+            continue
+        registers = fed_by(net) if pin["direction"] == "INPUT" else driving(net)
+        for register in registers:
+            count += 1
+            x, y, _ = layout.components[register][1]
+            if x - west > band or abs(y - pin["at"][1]) > band:
+                problems.append(f"{register} lies at ({x:.2f}, {y:.2f}), away from its pin {name} at height {pin['at'][1]:.2f}")
+    if count == 0:
+        problems.append("no port register found")
+    checks.verdict("port registers at their pins", problems, f" ({count} registers within {band} um)")
+
+
 def check_layers(checks, settings):
     problems = []
     if settings.get("MAX_ROUTING_LAYER") != TOP_SIGNAL_LAYER:
@@ -304,6 +362,7 @@ def main():
     check_macros(checks, placed, lef, core)
     check_pins(checks, placed)
     check_chains(checks, placed, int(settings["SCAN_CHAINS"]))
+    check_port_registers(checks, placed, float(settings["PORT_REGISTER_BAND"]))
     check_layers(checks, settings)
     check_taps(checks, floorplan, lef)
 
