@@ -1,0 +1,48 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+include flow/walker.mk
+include flow/sukhona_fc.mk
+include murphi/model.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+# TEST CASES
+# The committed cases are regenerated into build/ and must be identical.
+.PHONY: cases check-cases
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+check-cases:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+# FUNCTION
+.PHONY: bench-walker bench-top
+bench-top:
+	$(SIGNOFF) run signoff/sukhona_fc.toml --only lock,design,bench,mutants --out build/ci/bench_top
+
+bench-walker:
+	$(SIGNOFF) run signoff/walker.toml --only lock,design,bench,mutants --out build/ci/bench_walker
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: check-cases proofs bench-top bench-walker walker-ci walker-early top-early
+
+# PROOFS
+.PHONY: proofs
+proofs:
+	cd formal && sby -f --prefix ../build/formal/epoch_tracker epoch_tracker.sby
+
+# PICTURES
+# doc/images holds pictures made by this target from the placed layouts.
+CELL_AND_TECH_LEFS = $(TECH_LEF_FILE) $(CELL_LEFS) $(MACRO_LEFS)
+.PHONY: pictures
+pictures: build/walker/placed.def build/sukhona_fc/placed.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS)" DEF=build/walker/placed.def \
+		IMAGE=doc/images/walker_placed.png RESOLUTION=0.25 openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS) $(WALKER_LEF)" DEF=build/sukhona_fc/placed.def \
+		IMAGE=doc/images/sukhona_fc_placed.png RESOLUTION=1.0 openroad -no_init -exit scripts/layout_picture.tcl
