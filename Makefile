@@ -30,7 +30,7 @@ bench-walker:
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: check-cases proofs bench-top bench-walker walker-ci walker-early top-early
+ci: check-cases proofs bench-top bench-walker walker-ci walker-early top-check top-early
 
 # PROOFS
 .PHONY: proofs

@@ -39,7 +39,8 @@ define top_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-walker-views top-synth top-floorplan top-global-place top-place top-timing top-early top-clean FORCE
+.PHONY: top-walker-views top-synth top-floorplan top-global-place top-place top-timing top-check top-early \
+	top-clean FORCE
 
 # WALKER ABSTRACT
 top-walker-views: $(WALKER_LEF) $(WALKER_SLOW_LIB) $(WALKER_TYPICAL_LIB) $(WALKER_FAST_LIB)
@@ -133,6 +134,13 @@ top-timing: $(TOP_BUILD)/placed.def
 			|| { tail -20 $(TOP_BUILD)/timing/$$mode.log; exit 1; }; \
 		grep "slow: setup" $(TOP_BUILD)/timing/$$mode.log; \
 	done
+
+# FLOORPLAN AND SCAN TARGETS
+top-check: $(TOP_BUILD)/placed.def
+	python3 scripts/check_floorplan.py --level top \
+		--config flow/sukhona_fc/config.mk $(TOP_BUILD)/floorplan/floorplan.mk \
+		--floorplan $(TOP_BUILD)/floorplan.def --placed $(TOP_BUILD)/placed.def \
+		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(WALKER_LEF)
 
 # EARLY SIGN-OFF
 top-early: $(TOP_BUILD)/placed.def

@@ -8,7 +8,7 @@ UTILISATION = 53.0
 UTILISATION_TOLERANCE = 1.0
 CHANNEL = 18.0
 HALO = 2.0
-TOP_SIGNAL_LAYER = "M6"
+WALKER_SIGNAL_LAYER = "M6"
 SUPPLY_PIN_LAYER = "M6"
 PIN_ORDER = [
     "clk", "rst_n", "req_valid", "req_kind", "req_addr", "req_word", "req_epoch", "req_tag",
@@ -17,6 +17,23 @@ PIN_ORDER = [
 MACRO_ROWS = {"fakeram7_64x256": "north", "fakeram_256x64": "south"}
 SCAN_PORTS = ("scan_en", "scan_in", "scan_out")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+WIRE = re.compile(r"(?:ROUTED|FIXED|COVER|SHIELD|NEW) (M\d+)")
+PIN_REACH = 0.5
+
+# TOP LEVEL
+ASPECT = 0.8
+ASPECT_TOLERANCE = 0.02
+SPINE = 40.0
+SPINE_TOLERANCE = 0.2
+EDGE_CHANNEL = 12.0
+SOUTH_ROW = {"u_walker0", "u_walker1"}
+TOP_PINS = [
+    ("scan_en", 0), ("scan_in", 12), ("rst_n", 0), ("rx_valid", 0), ("rx_data", 128), ("rx_ready", 0),
+    ("clk", 0), ("tx_ready", 0), ("tx_valid", 0), ("tx_data", 64), ("scan_out", 12),
+]
+TOP_SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
+POWER_LAYERS = ("M8", "M9")
+UNSCANNED = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 
 
 def read_make(path):
@@ -33,6 +50,7 @@ def read_make(path):
 def read_lef(paths):
     sizes = {}
     name = None
+    pin = None
     for path in paths:
         for line in open(path):
             words = line.split()
@@ -40,12 +58,21 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                sizes[name] = {"width": 0.0, "height": 0.0, "class": ""}
+                sizes[name] = {"width": 0.0, "height": 0.0, "class": "", "pins": {}}
             elif name and words[0] == "CLASS":
                 sizes[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
                 sizes[name]["width"] = float(words[1])
                 sizes[name]["height"] = float(words[3])
+            elif name and words[0] == "PIN":
+                pin = words[1]
+                sizes[name]["pins"][pin] = {"direction": None, "use": "SIGNAL", "boxes": []}
+            elif pin and words[0] in ("DIRECTION", "USE"):
+                sizes[name]["pins"][pin][words[0].lower()] = words[1]
+            elif pin and words[0] == "RECT":
+                sizes[name]["pins"][pin]["boxes"].append([float(value) for value in words[-5:-1]])
+            elif words == ["END", pin]:
+                pin = None
             elif words == ["END", name]:
                 name = None
     return sizes
@@ -81,9 +108,15 @@ class Def:
                 "direction": direction.group(1) if direction else None,
             }
         self.nets = {}
+        self.signal_layers = set()
         for entry in self.section(text, "NETS"):
             name = unescape(entry.split()[1])
             self.nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", entry)]
+            self.signal_layers |= set(re.findall(WIRE, entry))
+        self.special_layers = {}
+        for entry in self.section(text, "SPECIALNETS"):
+            use = re.search(r"\+ USE (\S+)", entry)
+            self.special_layers[unescape(entry.split()[1])] = (use.group(1) if use else "SIGNAL", set(re.findall(WIRE, entry)))
 
     @staticmethod
     def section(text, name):
@@ -319,13 +352,17 @@ def check_port_registers(checks, layout, band):
     checks.verdict("port registers at their pins", problems, f" ({count} registers within {band} um)")
 
 
-def check_layers(checks, settings):
+def layer_settings(settings, highest):
     problems = []
-    if settings.get("MAX_ROUTING_LAYER") != TOP_SIGNAL_LAYER:
-        problems.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {TOP_SIGNAL_LAYER}")
+    if settings.get("MAX_ROUTING_LAYER") != highest:
+        problems.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {highest}")
     if settings.get("MIN_ROUTING_LAYER") not in ("M1", "M2"):
         problems.append(f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}")
-    checks.verdict("routing layers", problems)
+    return problems
+
+
+def check_layers(checks, settings):
+    checks.verdict("routing layers", layer_settings(settings, WALKER_SIGNAL_LAYER))
 
 
 def check_taps(checks, floorplan, lef):
@@ -333,31 +370,215 @@ def check_taps(checks, floorplan, lef):
     for master, location in floorplan.components.values():
         if location and lef.get(master, {}).get("class") == "CORE WELLTAP":
             taps[round(location[1], 3)].append(location[0])
-    problems = []
+    problems = [] if floorplan.rows else ["the floorplan has no rows"]
     for row, x0, y, x1 in floorplan.rows:
         if not any(x0 - 0.001 <= x < x1 for x in taps.get(round(y, 3), [])):
             problems.append(f"row {row} ({x1 - x0:.2f} um at y {y:.2f}) has no tap")
     checks.verdict("a tap in every row segment", problems, f" ({len(floorplan.rows)} segments)")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--placed", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    args = parser.parse_args()
+def check_walkers(checks, layout, lef, halo):
+    walkers = macros_of(layout, lef)
+    middle = (layout.die[0] + layout.die[2]) / 2
+    west = sorted((walker for walker in walkers if walker[2] + walker[4] < 2 * middle), key=lambda walker: walker[3])
+    east = sorted((walker for walker in walkers if walker[2] + walker[4] >= 2 * middle), key=lambda walker: walker[3])
+    if len(west) != 3 or len(east) != 3:
+        checks.verdict("walker placement, channels and spine", [f"{len(west)} walkers west and {len(east)} east of the middle"])
+        return
+    problems = []
+    for column, orientation, label in ((west, "FN", "MY"), (east, "N", "R0")):
+        for name, master, x0, y0, x1, y1, placed in column:
+            if placed != orientation:
+                problems.append(f"{name} is {placed}, not {label} ({orientation})")
+        if max(walker[2] for walker in column) - min(walker[2] for walker in column) > 0.1:
+            problems.append(f"{', '.join(walker[0] for walker in column)} do not stand in one column")
+    for number, (left, right) in enumerate(zip(west, east)):
+        if abs(left[3] - right[3]) > 0.1:
+            problems.append(f"row {number + 1}: {left[0]} and {right[0]} are not level")
+    if {west[0][0], east[0][0]} != SOUTH_ROW:
+        problems.append(f"row 1 at the south holds {west[0][0]} and {east[0][0]}, not {' and '.join(sorted(SOUTH_ROW))}")
 
-    settings = read_make(args.config)
-    lef = read_lef(args.lef)
-    floorplan = Def(args.floorplan)
-    placed = Def(args.placed)
+    # Channels and spine
+    channels = [("west edge", min(walker[2] for walker in west) - layout.die[0]),
+                ("east edge", layout.die[2] - max(walker[4] for walker in east))]
+    for column in (west, east):
+        channels.append((f"south edge to {column[0][0]}", column[0][3] - layout.die[1]))
+        channels.append((f"{column[-1][0]} to north edge", layout.die[3] - column[-1][5]))
+        for lower, upper in zip(column, column[1:]):
+            channels.append((f"{lower[0]} to {upper[0]}", upper[3] - lower[5]))
+    for label, width in channels:
+        if not 0 < width <= EDGE_CHANNEL:
+            problems.append(f"channel {label} is {width:.2f} um, limit {EDGE_CHANNEL} um")
+    spine = min(walker[2] for walker in east) - max(walker[4] for walker in west)
+    if abs(spine - SPINE) > SPINE_TOLERANCE:
+        problems.append(f"the spine is {spine:.2f} um wide, not {SPINE} um")
+
+    # Overlaps and halos
+    for first in walkers:
+        for second in walkers:
+            if first[0] < second[0] and overlap(first[2], first[4], second[2], second[4]) > 0 \
+                    and overlap(first[3], first[5], second[3], second[5]) > 0:
+                problems.append(f"{first[0]} overlaps {second[0]}")
+    for row, rx0, ry, rx1 in layout.rows:
+        for name, master, x0, y0, x1, y1, orientation in walkers:
+            if overlap(rx0, rx1, x0 - halo, x1 + halo) > 0.001 and overlap(ry, ry + 0.27, y0 - halo, y1 + halo) > 0.001:
+                problems.append(f"row {row} enters the halo of {name}")
+                break
+    widths = [width for label, width in channels]
+    checks.verdict("walker placement, channels and spine", problems,
+                   f" (channels {min(widths):.2f} to {max(widths):.2f} um, spine {spine:.2f} um)")
+
+
+def check_walker_pins(checks, layout, lef):
+    middle = (layout.die[0] + layout.die[2]) / 2
+    problems = []
+    count = 0
+    for name, master, x0, y0, x1, y1, orientation in macros_of(layout, lef):
+        spine_side = x1 if x0 + x1 < 2 * middle else x0
+        for pin, shape in lef[master]["pins"].items():
+            if shape["use"] != "SIGNAL":
+                continue
+            count += 1
+            for left, _, right, _ in shape["boxes"]:
+                ends = (x0 + left, x0 + right) if orientation in ("N", "FS") else (x1 - right, x1 - left)
+                if min(abs(end - spine_side) for end in ends) > PIN_REACH:
+                    problems.append(f"{name}/{pin} lies at x {ends[0]:.2f}, away from its spine side at {spine_side:.2f}")
+                    break
+    if count == 0:
+        problems.append("no walker signal pin found")
+    checks.verdict("walker pins facing the spine", problems, f" ({count} pins)")
+
+
+def check_top_pins(checks, layout):
+    expected = []
+    for base, width in TOP_PINS:
+        expected += [f"{base}[{bit}]" for bit in range(width)] if width else [base]
+    signal = {name: pin for name, pin in layout.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    problems = [f"{name} is missing" for name in expected if name not in signal]
+    problems += [f"{name} has no place in the pin order" for name in signal if name not in expected]
+    south = []
+    for name, pin in signal.items():
+        if not pin["at"] or abs(pin["at"][1] - layout.die[1]) > PIN_REACH:
+            problems.append(f"{name} is not on the south edge")
+        else:
+            south.append((pin["at"][0], name))
+    if len({x for x, name in south}) < len(south):
+        problems.append("two pins share a place")
+    by_place = [name for x, name in sorted(south)]
+    for want, got in zip([name for name in expected if name in by_place], by_place):
+        if want != got:
+            problems.append(f"{got} stands where {want} belongs, west to east")
+            break
+    checks.verdict("top pins on the south edge in order", problems, f" ({len(south)} signal pins)")
+
+
+def check_top_layers(checks, settings, layout):
+    problems = layer_settings(settings, TOP_SIGNAL_LAYERS[-1])
+    for name, pin in layout.pins.items():
+        if pin["use"] not in ("POWER", "GROUND") and pin["layer"] not in TOP_SIGNAL_LAYERS:
+            problems.append(f"signal pin {name} is on {pin['layer']}")
+    if layout.signal_layers - set(TOP_SIGNAL_LAYERS):
+        problems.append(f"signal wires on {', '.join(sorted(layout.signal_layers - set(TOP_SIGNAL_LAYERS)))}")
+    for layer in POWER_LAYERS:
+        uses = {use for use, layers in layout.special_layers.values() if layer in layers}
+        if uses != {"POWER", "GROUND"}:
+            problems.append(f"{layer} carries {', '.join(sorted(uses)) or 'nothing'}, not just both supplies")
+    checks.verdict("routing layers", problems, f" (signals {TOP_SIGNAL_LAYERS[0]} to {TOP_SIGNAL_LAYERS[-1]}, "
+                   f"supply mesh {' and '.join(POWER_LAYERS)})")
+
+
+def check_top_chains(checks, layout, lef, chains):
+    net_of = {}
+    driver = {}
+    for net, terminals in layout.nets.items():
+        for inst, pin in terminals:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                output = layout.pins.get(pin, {}).get("direction") == "INPUT"
+            else:
+                kind = layout.components.get(inst, ("", None))[0]
+                output = lef.get(kind, {}).get("pins", {}).get(pin, {}).get("direction") == "OUTPUT"
+            if output:
+                driver[net] = (inst, pin)
+
+    def master(inst):
+        return layout.components[inst][0]
+
+    # Driver behind buffers and inverters
+    def upstream(inst, pin):
+        source = driver.get(net_of.get((inst, pin)))
+        inversions = 0
+        while source and source[0] != "PIN" and REPEATER.match(master(source[0])):
+            inversions += master(source[0]).startswith("INV")
+            source = driver.get(net_of.get((source[0], "A")))
+        return source, inversions
+
+    blocks = {name for name, (kind, _) in layout.components.items() if lef.get(kind, {}).get("class") == "BLOCK"}
+    problems = []
+    segments = []
+    crossed = []
+    on_chain = set()
+    visited = set()
+    for chain in range(chains):
+        source, _ = upstream("PIN", f"scan_out[{chain}]")
+        segment = []
+        walkers = []
+        while source and source[0] != "PIN":
+            inst, pin = source
+            if source in visited:
+                problems.append(f"chain {chain} meets {inst}/{pin} a second time")
+                break
+            visited.add(source)
+            if inst in blocks and pin.startswith("scan_out["):
+                walkers.append((inst, pin))
+                source, _ = upstream(inst, pin.replace("scan_out", "scan_in"))
+            elif master(inst).startswith("SDF") and pin == "QN":
+                if walkers:
+                    problems.append(f"chain {chain}: {inst} lies ahead of the walker")
+                on_chain.add(inst)
+                segment.append(inst)
+                source, _ = upstream(inst, "SI")
+            else:
+                problems.append(f"chain {chain} runs through {inst}/{pin} ({master(inst)})")
+                break
+        else:
+            if source != ("PIN", f"scan_in[{chain}]"):
+                problems.append(f"chain {chain} starts at {source or 'an undriven net'}, not at scan_in[{chain}]")
+        if not segment:
+            problems.append(f"chain {chain} reaches scan_out[{chain}] through none of the top's flops")
+        if len(walkers) != 2 or walkers[0][0] != walkers[-1][0]:
+            crossings = ", ".join(f"{inst}/{pin}" for inst, pin in walkers) or "no walker"
+            problems.append(f"chain {chain} crosses {crossings}, not two chains of one walker")
+        segments.append(len(segment))
+        crossed += walkers
+
+    # Every chain and flop covered
+    walker_chains = {(inst, pin) for inst in blocks for pin in lef[master(inst)]["pins"] if pin.startswith("scan_out[")}
+    if len(crossed) != len(set(crossed)) or set(crossed) != walker_chains:
+        problems.append(f"{len(set(crossed))} of {len(walker_chains)} walker chains are crossed, {len(crossed)} times in all")
+    flops = {name for name, (kind, _) in layout.components.items() if kind.startswith("SDF")}
+    if flops - on_chain:
+        problems.append(f"{len(flops - on_chain)} scan flop(s) on no chain, such as {sorted(flops - on_chain)[0]}")
+    unscanned = sorted(name for name, (kind, _) in layout.components.items() if UNSCANNED.match(kind))
+    if unscanned:
+        problems.append(f"{len(unscanned)} flop(s) without a scan input, such as {unscanned[0]}")
+    if max(segments) - min(segments) > 1:
+        problems.append(f"segment lengths {segments} differ by more than one")
+
+    # Scan enable tree
+    enables = [(flop, "SE") for flop in sorted(flops)] + [(walker, "scan_en") for walker in sorted(blocks)]
+    wrong = []
+    for inst, pin in enables:
+        source, inversions = upstream(inst, pin)
+        if source != ("PIN", "scan_en") or inversions % 2:
+            wrong.append(f"{inst}/{pin}")
+    if wrong:
+        problems.append(f"{len(wrong)} scan enable pin(s) not driven from scan_en, such as {wrong[0]}")
+    checks.verdict("scan chains", problems, f" ({chains} chains, top segments of {min(segments)} to {max(segments)} flops)")
+
+
+def check_walker(checks, settings, lef, floorplan, placed):
     core = [float(v) for v in settings["CORE_AREA"].split()]
-    checks = Checks()
-
-    die = [float(v) for v in settings["DIE_AREA"].split()]
-    checks.verdict("outline", [] if all(abs(a - b) < 0.001 for a, b in zip(die, placed.die)) else
-                   [f"the die is {placed.die}, the settings give {die}"])
     check_utilisation(checks, floorplan, lef, core)
     check_macros(checks, placed, lef, core)
     check_pins(checks, placed)
@@ -365,6 +586,46 @@ def main():
     check_port_registers(checks, placed, float(settings["PORT_REGISTER_BAND"]))
     check_layers(checks, settings)
     check_taps(checks, floorplan, lef)
+
+
+def check_top(checks, settings, lef, floorplan, placed):
+    width = placed.die[2] - placed.die[0]
+    height = placed.die[3] - placed.die[1]
+    ratio = width / height
+    checks.verdict("outline aspect", [f"W:H is {ratio:.3f}, not {ASPECT} within {ASPECT_TOLERANCE:.0%}"]
+                   if abs(ratio / ASPECT - 1) > ASPECT_TOLERANCE else [], f" ({width:.2f} x {height:.2f} um, W:H {ratio:.3f})")
+    check_walkers(checks, placed, lef, float(settings["MACRO_PLACE_HALO"].split()[0]))
+    check_walker_pins(checks, placed, lef)
+    check_top_pins(checks, placed)
+    check_top_layers(checks, settings, placed)
+    check_top_chains(checks, placed, lef, int(settings["SCAN_CHAINS"]))
+    check_taps(checks, floorplan, lef)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=("walker", "top"), default="walker")
+    parser.add_argument("--config", nargs="+", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = {}
+    for path in args.config:
+        settings.update(read_make(path))
+    lef = read_lef(args.lef)
+    floorplan = Def(args.floorplan)
+    placed = Def(args.placed)
+    checks = Checks()
+
+    die = [float(v) for v in settings["DIE_AREA"].split()]
+    checks.verdict("outline", [] if all(abs(a - b) < 0.001 for a, b in zip(die, placed.die)) else
+                   [f"the die is {placed.die}, the settings give {die}"])
+    if args.level == "top":
+        check_top(checks, settings, lef, floorplan, placed)
+    else:
+        check_walker(checks, settings, lef, floorplan, placed)
 
     if checks.failed:
         print(f"check_floorplan.py: {len(checks.failed)} check(s) failed")
