@@ -13,11 +13,12 @@ SIGNOFF ?= signoff
 # The committed cases are regenerated into build/ and must be identical.
 .PHONY: cases check-cases
 cases:
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py
 
 check-cases:
 	rm -rf build/cases
-	$(PYTHON) model/gen_cases.py --out build/cases
+	mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py build/cases
 	diff -r tests/cases build/cases
 
 # FUNCTION

@@ -62,7 +62,8 @@
   "model": "model/sukhona_ref.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "walker"
   ],
   "platform": "asap7",
   "flow": null,

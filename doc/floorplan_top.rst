@@ -34,21 +34,21 @@ Outline
 
 The outline follows the walker abstract. With every channel at 10 um, the
 height is fixed by the three rows, and the edge channels are then chosen to
-give a 4:5 outline. With the walker at 190.458 by 170.37 um:
+give a 4:5 outline. With the walker at 192.726 by 172.26 um:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - height, 10 + 3 x 170.37 + 2 x 10 + 10
-     - 551.34 um
+   * - height, 10 + 3 x 172.26 + 2 x 10 + 10
+     - 556.78 um
    * - width, 0.8 x height
-     - 441.07 um
-   * - edge channels, (441.07 - 2 x 190.458 - 40) / 2
+     - 445.42 um
+   * - edge channels, (445.42 - 2 x 192.726 - 40) / 2
      - 9.99 um
    * - die and core, snapped to the site grid
-     - 440.856 by 551.34 um (W:H 0.800)
+     - 445.392 by 556.74 um (W:H 0.800)
 
 The core equals the die. ``place_macro`` moves each walker by up to 0.05 um
 so that its pins land on tracks, which leaves these channels:
@@ -233,18 +233,20 @@ corner.
      - Setup TNS
      - Hold WNS
    * - ``func``
-     - 18.8 ps
+     - 31.9 ps
      - 0
-     - 21.0 ps
+     - 30.8 ps
    * - ``shift``
-     - 5172.7 ps
+     - 5140.7 ps
      - 0
-     - 21.1 ps
+     - 32.3 ps
 
 The worst setup paths run from the dispatch register at the south to the
-upper ``req_data`` pins of the row 2 walkers, about 300 um away. The flow
-constraints give the scan paths into the walkers and ``scan_en`` ten cycles
-of setup, since they carry only shift data.
+spine registers of the far row, and next to them to the upper ``req_data``
+pins of the row 2 walkers, about 300 um away. The flow constraints give the
+scan paths into the walkers and ``scan_en`` ten cycles of setup, since they
+carry only shift data. ``make top-check`` holds the placed top to the
+outline, channel, pin, layer, scan and tap targets in CI.
 
-Not yet done: the clock tree, routing, the sign-off analysis of the drop on
-this grid, and a check of the top's floorplan targets in CI.
+Not yet done: the clock tree, routing and the sign-off analysis of the drop
+on this grid.
