@@ -143,7 +143,7 @@ top-check: $(TOP_BUILD)/placed.def
 		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(WALKER_LEF)
 
 # EARLY SIGN-OFF
-top-early: $(TOP_BUILD)/placed.def
+top-early: $(TOP_BUILD)/placed.def top-walker-views
 	signoff run signoff/sukhona_fc.toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/so_early
 
 top-clean:
