@@ -27,9 +27,10 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
        head. The rule port gives the read-modify-write priority over leaf
        reads, and a leaf waits in its context. Read-back queues behind
        earlier writes.
-     - walker pipeline model; bench ``test=config`` (back-to-back rule writes
-       of one row, then a key that needs the last; a rule write followed at
-       once by its read-back)
+     - walker pipeline model; bench ``test=config`` (eight rule writes and a
+       node write, then at once a key that needs row 6 slot 3; four writes of
+       one row back to back, then a key that needs the last; a read-back
+       right behind each write)
    * - 2
      - A read takes a credit and is counted in the epoch counters, but its
        response carries no epoch, so the count never falls and the next
@@ -37,8 +38,10 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
      - serious
      - Only keys are counted. Reads take a credit and never touch the
        counters.
-     - configuration and epoch model (deadlock check); bench ``test=rebuild``
-       (read, swap, retired write, then keys)
+     - configuration and epoch model (deadlock check, and a seeded fault
+       that counts reads and hangs); bench ``test=rebuild`` (reads before the
+       swap and among the retired writes, keys complete afterwards) and
+       ``test=random``
    * - 3
      - Six-bit in-flight counters wrap at 11 and 12 contexts (66 and 72 in
        flight), so a retired write is released while old-epoch lookups still
@@ -47,7 +50,8 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
      - Counters of ``$clog2(6*CONTEXTS+1)`` bits and an assertion that they
        never wrap.
      - RTL assertion; formal proof of the epoch tracker at 12 contexts with
-       every credit used
+       every credit used (``make proofs``); bench ``test=rebuild`` (swap with
+       every context busy and ``tx_ready`` low, now at 12 contexts)
    * - 4
      - The kit's ``fakeram_256x64`` model ORs each write into the old word and
        gives X after a cycle without enable. A rewritten node keeps its old
@@ -55,8 +59,10 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
      - serious
      - The project's own overwrite models of both macros, behind the
        wrappers, in RTL and netlist simulation.
-     - bench ``test=config`` and ``test=rebuild`` (tree loaded over the swept
-       memory, nodes rewritten in place); four-state run after reset
+     - bench ``test=config`` (swept contents read back exactly; a leaf
+       rewritten as an inner node with child base 0x0F3) and ``test=reset``
+       (read-back in every deep bank and half after each reset); four-state
+       runs of the bench in the simulator
    * - 5
      - ``rx_ready`` and ``tx_valid`` stay high in the first cycle of reset,
        because the synchronous reset clears the top one edge after the pin is
@@ -64,8 +70,9 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
      - serious
      - Reset takes effect from the first edge that samples ``rst_n`` low, and
        ``rx_ready`` and ``tx_valid`` are gated by the first reset register.
-     - bench ``test=reset`` (reset with ``rx_valid`` and ``tx_valid`` high in
-       mid-traffic, port assertions that no handshake completes in reset)
+     - bench ``test=reset`` (reset taken with ``rx_valid`` and ``tx_valid``
+       high in mid-traffic and with a word taken at the first edge; no
+       handshake from the next edge until ``rx_ready`` rises)
    * - 6
      - Rule channels of 14 um leave rows of 10 um after the 2 um halos, and
        rows under 14 um beside a macro get no taps on this flow.
@@ -87,7 +94,8 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
      - minor
      - Only the far row passes the spine registers. Rows 1 and 2 take 40
        cycles and the far row 42.
-     - bench ``test=latency`` (idle latency of each walker)
+     - bench ``test=latency`` (idle latency of each walker: 40, 40, 40, 40,
+       42, 42)
    * - 9
      - The planned units give about 11,000 cells a walker at 8 contexts,
        against the estimate of 24,000.
@@ -106,8 +114,10 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
      - serious
      - The counter is decremented when the result leaves its merge FIFO for
        the tx register, the event that also returns the credit.
-     - bench ``test=rebuild`` (response after every old-epoch result, with
-       ``tx_ready`` held low); configuration and epoch model (order check)
+     - bench ``test=rebuild`` (key K hits rule 5, a swap, K's result held
+       with ``tx_ready`` low, a retired write of rule 5, whose response must
+       follow K's result); configuration and epoch model (order check, and a
+       seeded fault that decrements on arrival and fails)
    * - 11
      - A key dispatched in epoch 0 reads a node after a later ``swap`` write
        has changed it, and returns a rule of the new subtree marked epoch 0.

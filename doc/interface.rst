@@ -162,8 +162,10 @@ carries data bits 127:64 and must repeat the opcode and address of the low
 flit. Its other header fields are ignored. Key flits and reads may come
 between the two flits of a write. Both halves of the 128-bit object are
 written together once the high flit arrives, in every walker. A write of
-node address 512 or above (bit 99 set) writes nothing and returns status 2.
-It neither waits nor changes the epoch, whatever its flags.
+node address 512 or above (bit 99 set) is taken as a pending low flit like
+any other, and when its high flit arrives it writes nothing and returns
+status 2 with the low flit's sequence number. It neither waits nor changes
+the epoch, whatever its flags.
 
 Every command returns exactly one response, with the sequence number of
 the flit that opened it. A command whose flits break the order below
@@ -176,10 +178,14 @@ returns status 3 and writes nothing:
   status 3 for the pending one, which is dropped, and the new low flit
   becomes pending.
 
+A status 3 response carries the opcode of the flit whose sequence number it
+carries. A key, a read or a bad opcode between the two flits of a write
+leaves the pending low flit pending.
+
 A read carries no data. It names one walker and returns 32 bits of that
 walker's copy of one node or rule: bits ``32*word+31`` to ``32*word`` of the
 128-bit object. A read with walker 6 or 7, or of node address 512 or above,
-returns status 2 and reads nothing. ``swap``, ``retired`` and half are ignored on
+returns status 2, reads nothing and takes no context. ``swap``, ``retired`` and half are ignored on
 a read, and a read leaves a pending low flit pending.
 
 ``swap`` and ``retired`` on a write
@@ -373,7 +379,8 @@ Dispatch and order
 The input is handled strictly in order. A key goes to one walker with a free
 context, picked round robin: after reset the pointer stands at walker 0, and
 after each dispatch of a key it moves to the walker after the one chosen.
-Each walker has ``CONTEXTS`` (8) contexts. A key or a read takes one; it is
+Reads do not move the pointer.
+Each walker has ``CONTEXTS`` (12) contexts. A key or a read takes one; it is
 given back when the result or read response leaves the result queue for the
 ``tx`` register. A key waits at the head of the input until some walker has a
 free context, and a read until its own walker has one. A write goes to all
@@ -405,9 +412,9 @@ Where requests meet:
    * - ``swap`` or ``retired`` write while keys walk
      - the write waits as described above; its response follows every
        result of the previous epoch
-   * - write response and a later key's result
-     - the response leaves first if it entered the response queue first,
-       otherwise the order is free
+   * - write, then a key
+     - the write's response leaves before the key's result, because
+       configuration responses go ahead of lookup results at the merge
 
 A write's response is queued when the write is broadcast to the walkers.
 Every walker has then finished the write before any key taken after it
@@ -459,11 +466,14 @@ has been delivered. During reset:
 - node and rule memories keep their contents. After reset each walker
   writes every node and every rule: node 0 becomes a leaf of row 0, every
   other node becomes zero (an inner node whose child is node 0), and every
-  rule slot becomes empty (source length 63). A lookup then returns a miss.
+  rule slot becomes empty. Exactly, node 0 reads ``{1'b1, 127'b0}`` and every
+  rule reads source length 63 with all other bits zero. A lookup then
+  returns a miss.
 
-``rx_ready`` rises once every walker has finished its sweep, 256 to 270
-cycles after the first edge that samples ``rst_n`` high, and a flit can be
-taken at the first edge at which it is high. The software must load the
+``rx_ready`` rises once every walker has finished its sweep. Counted as
+latency is, it rises 256 to 270 cycles after the first edge ``H`` that
+samples ``rst_n`` high: the first edge that can take a flit is at most
+``H+271``. The software must load the
 tree again after every reset.
 
 Scan

@@ -166,9 +166,13 @@ Top units
   every result of the previous epoch, because that response can only be
   queued once those results have left for the in-order tx register.
 - The result merge has one FIFO of ``CONTEXTS`` entries per walker, which the
-  credits keep from overflowing, plus the decoder's response queue. It picks
-  round robin onto a registered tx output with a skid stage for
-  ``tx_ready``.
+  credits keep from overflowing, plus the decoder's response queue of four
+  entries. The decoder's responses go ahead of the walker queues, so that a
+  write's response always leaves before the result of a key taken after
+  it, and the walkers take turns round robin onto a registered tx output
+  with a skid stage for ``tx_ready``. Credits and epoch counts return one
+  edge after the pop, from a register, which keeps the queue's read mux off
+  the counter paths.
 - The spine stage holds the pipeline registers of the downstream bus, the
   upstream result buses and the reset for the far row.
 
