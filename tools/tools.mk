@@ -12,3 +12,10 @@ LAYOUT = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit
 # $(call prove_equal,top,sources,netlist,folder,stages,held inputs,dropped outputs)
 prove_equal = python3 tools/equiv.py --top $(1) --sources $(2) --netlist $(3) --folder $(4) \
 	--hints $(5) --hold $(6) --drop $(7) --libraries $(EQUIV_LIBRARIES) --threads $(THREADS)
+
+# FOUR-STATE SIMULATION
+# $(call simulate_four_state,file list,top,plusargs,seed); the kit's sequential
+# cell file supplies the clock gate cell that the RTL instantiates.
+simulate_four_state = poppy sim --timescale 1ns/1ps -f $(1) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	--top $(2) $(3) --seed $(4)
