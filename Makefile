@@ -47,3 +47,15 @@ pictures: build/walker/placed.def build/sukhona_fc/placed.def
 		IMAGE=doc/images/walker_placed.png RESOLUTION=0.25 openroad -no_init -exit scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS) $(WALKER_LEF)" DEF=build/sukhona_fc/placed.def \
 		IMAGE=doc/images/sukhona_fc_placed.png RESOLUTION=1.0 openroad -no_init -exit scripts/layout_picture.tcl
+
+# FOUR-STATE RUNS
+# The bench's reset and configuration runs in a four-state simulator, where an
+# unknown control output after reset fails the bench's own checks.
+.PHONY: bench-four-state
+bench-four-state:
+	mkdir -p build/four_state
+	$(PYTHON) -c "import json; d = json.load(open('designs/sukhona_fc.json')); \
+		print('\n'.join(d['files'] + ['sim/fakeram_256x64.sv', 'sim/fakeram7_64x256.sv'] + d['bench']['files']))" \
+		> build/four_state/files.f
+	$(call simulate_four_state,build/four_state/files.f,sukhona_fc_tb,+test=reset +seed=3 +period_ns=1,1)
+	$(call simulate_four_state,build/four_state/files.f,sukhona_fc_tb,+test=config +period_ns=1,1)
