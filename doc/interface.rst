@@ -440,6 +440,8 @@ Timing at the ports
      - 0.75 lookups a cycle, 750 M lookups/s
    * - rule writes to one walker
      - one every four cycles
+   * - lookup held back by configuration traffic to its walker
+     - result within 43 cycles after that traffic ends
    * - initialisation after reset
      - ``rx_ready`` rises 256 to 270 cycles after the first edge that
        samples ``rst_n`` high
