@@ -141,6 +141,7 @@ top-check: $(TOP_BUILD)/placed.def
 		--config flow/sukhona_fc/config.mk $(TOP_BUILD)/floorplan/floorplan.mk \
 		--floorplan $(TOP_BUILD)/floorplan.def --placed $(TOP_BUILD)/placed.def \
 		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(WALKER_LEF)
+	python3 scripts/slvt_share.py walker=build/walker/placed.def sukhona_fc=$(TOP_BUILD)/placed.def
 
 # EARLY SIGN-OFF
 top-early: $(TOP_BUILD)/placed.def top-walker-views
