@@ -55,7 +55,8 @@
       "+test=reset +seed=3",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=compare"
     ]
   },
   "spec": "doc/interface.rst",

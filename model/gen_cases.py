@@ -6,8 +6,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from sukhona_ref import (
-    DST_IP, DST_PORT, EMPTY_RULE_BITS, OP_NODE_WRITE, PROTOCOL, SRC_IP, SRC_PORT, VPORT, Allocator,
-    Cut, Image, Rule, SubtreeBuilder, child_block, empty_rule_from_key, flip_random_bit, inner_node,
+    DEPTH_LIMIT, DST_IP, DST_PORT, EMPTY_RULE_BITS, OP_NODE_WRITE, PROTOCOL, SRC_IP, SRC_PORT, VPORT,
+    Allocator, Cut, Image, Rule, SubtreeBuilder, child_block, empty_rule_from_key, flip_random_bit, inner_node,
     is_leaf, leaf_node, lookup, match_all_rule, node_write, path_of, random_key, reachable, row_rules,
     rule_from_key, rule_matches, rule_write, subtree_levels, write_flits,
 )
@@ -25,13 +25,14 @@ SCRATCH_NODES = range(480, 512)
 SCRATCH_ROWS = range(240, 256)
 POISON_ROW = 239
 VERSIONS = ("swept", "main", "rebuilt", "rebuilt_twice", "short", "errors", "config_a", "config_b",
-            "config_c")
+            "config_c", "prefix")
 SECTIONS = ("load_main", "rebuild_subtree", "rebuild_swap", "rebuild_retired", "second_subtree",
             "second_swap", "second_retired", "load_short", "load_errors", "load_config_a",
-            "load_config_b", "load_config_c")
+            "load_config_b", "load_config_c", "load_prefix")
 CLASS_THROUGH_X = 1
 CLASS_THROUGH_Y = 2
 CLASS_RULE_FIVE = 4
+CLASS_DEPTH_LIMIT = 8
 
 
 def result_code(image, key):
@@ -386,6 +387,64 @@ def build_config_images(rng, swept):
     return (image_a, writes_a), (image_b, writes_b), (image_c, writes_c), keys
 
 
+# PREFIX LENGTH CASES
+
+# Source lengths above 32 leave the slot empty, destination lengths above 32 read as 32.
+PREFIX_LENGTHS = tuple(range(33)) + (33, 40, 63)
+PREFIX_ROWS = 2 * len(PREFIX_LENGTHS)
+PREFIX_INNER = 256
+PREFIX_LEAVES = 384
+OTHER_LENGTH = 24
+
+
+def prefix_row(index):
+    return (3 * index + 2) % 256
+
+
+def build_prefix_image(rng):
+    image = Image.swept()
+    image.nodes[0] = inner_node(PREFIX_INNER, Cut(VPORT, 0, 7))
+    keys = []
+    for index in range(PREFIX_ROWS):
+        row = prefix_row(index)
+        image.nodes[PREFIX_INNER + index] = inner_node(PREFIX_LEAVES + index)
+        image.nodes[PREFIX_LEAVES + index] = leaf_node(row)
+        tested_source = index < len(PREFIX_LENGTHS)
+        for slot in range(4):
+            length = PREFIX_LENGTHS[(index + 9 * slot) % len(PREFIX_LENGTHS)]
+            prefix = rng.getrandbits(32)
+            other = rng.getrandbits(32)
+            if tested_source:
+                rule = Rule(prefix, other, length, OTHER_LENGTH)
+            else:
+                rule = Rule(other, prefix, OTHER_LENGTH, length)
+            image.rules[4 * row + slot] = rule.bits()
+
+            # All bits outside the prefix, the first bit on each side of its end, any bit inside
+            kept = min(length, 32)
+            flips = [((1 << (32 - kept)) - 1)]
+            if kept < 32:
+                flips.append(1 << (31 - kept))
+            if kept > 0:
+                flips.append(1 << (32 - kept))
+                flips.append(1 << rng.randrange(32 - kept, 32))
+            for flip in flips:
+                key = random_key(rng).with_field(VPORT, (rng.getrandbits(1) << 7) | index)
+                other_address = (other & ~0xFF) | rng.getrandbits(8)
+                if tested_source:
+                    key = key.with_field(SRC_IP, prefix ^ flip).with_field(DST_IP, other_address)
+                else:
+                    key = key.with_field(DST_IP, prefix ^ flip).with_field(SRC_IP, other_address)
+                keys.append(key)
+                result = lookup(image, key)
+                assert result.visits == 3 and not result.error
+                assert not result.hit or result.index == 4 * row + slot, (index, slot, result)
+    rows = [prefix_row(index) for index in range(PREFIX_ROWS)]
+    nodes = [0] + [PREFIX_INNER + i for i in range(PREFIX_ROWS)] + [PREFIX_LEAVES + i for i in range(PREFIX_ROWS)]
+    writes = load_writes(image, rows, nodes)
+    return image, writes, keys
+
+
 # FILES
 
 def write_file(name, lines, comment):
@@ -450,6 +509,7 @@ def main():
     short, load_short = build_short_tree(rng, main_tree)
     errors, load_errors, error_keys = build_error_image(rng)
     (config_a, writes_a), (config_b, writes_b), (config_c, writes_c), config_keys = build_config_images(rng, swept)
+    prefix, load_prefix, prefix_keys = build_prefix_image(random.Random(2095))
 
     for image in (main_tree, first.final, second.final, short):
         used_nodes, used_rows = reachable(image)
@@ -458,8 +518,8 @@ def main():
 
     images = {"swept": swept, "main": main_tree, "rebuilt": first.image, "rebuilt_twice": second.image,
               "short": short, "errors": errors, "config_a": config_a, "config_b": config_b,
-              "config_c": config_c}
-    keys = pool[:MAIN_KEYS] + error_keys + config_keys
+              "config_c": config_c, "prefix": prefix}
+    keys = pool[:MAIN_KEYS] + error_keys + config_keys + prefix_keys
 
     # Walk depth is fixed for the latency runs, so the generator checks it here.
     for key in pool:
@@ -475,13 +535,17 @@ def main():
             flags |= CLASS_THROUGH_Y
         if key == key_five:
             flags |= CLASS_RULE_FIVE
+        if MAIN_KEYS <= index < MAIN_KEYS + ERROR_KEYS and lookup(errors, key).error \
+                and lookup(errors, key).visits == DEPTH_LIMIT:
+            flags |= CLASS_DEPTH_LIMIT
         classes.append(flags)
 
     # FILES
     CASES.mkdir(parents=True, exist_ok=True)
     size = write_file("keys.hex", [f"{c:02x}{k.bits():028x}" for c, k in zip(classes, keys)],
                       f"class and key; main keys 0 to {MAIN_KEYS - 1}, error keys to "
-                      f"{MAIN_KEYS + ERROR_KEYS - 1}, configuration keys to {len(keys) - 1}")
+                      f"{MAIN_KEYS + ERROR_KEYS - 1}, configuration keys to "
+                      f"{MAIN_KEYS + ERROR_KEYS + CONFIG_KEYS - 1}, prefix keys to {len(keys) - 1}")
     result_lines = []
     for key in keys:
         word = 0
@@ -495,7 +559,7 @@ def main():
                 "rebuild_retired": first.retired, "second_subtree": second.subtree,
                 "second_swap": second.swap, "second_retired": second.retired, "load_short": load_short,
                 "load_errors": load_errors, "load_config_a": writes_a, "load_config_b": writes_b,
-                "load_config_c": writes_c}
+                "load_config_c": writes_c, "load_prefix": load_prefix}
     lines = []
     sequence = 0
     for name in SECTIONS:

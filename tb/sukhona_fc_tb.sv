@@ -31,14 +31,17 @@ module sukhona_fc_tb;
   localparam int ERROR_KEYS = 64;
   localparam int FIRST_CONFIG_KEY = 320;
   localparam int CONFIG_KEYS = 16;
-  localparam int KEYS = 336;
+  localparam int FIRST_PREFIX_KEY = 336;
+  localparam int PREFIX_KEYS = 1104;
+  localparam int KEYS = 1440;
   localparam int KEY_ROW_SIX = FIRST_CONFIG_KEY;
   localparam int KEY_ROW_SEVEN = FIRST_CONFIG_KEY + 1;
   localparam int KEY_ROW_SEVEN_REWRITTEN = FIRST_CONFIG_KEY + 2;
   localparam int CLASS_THROUGH_X = 1;
   localparam int CLASS_THROUGH_Y = 2;
   localparam int CLASS_RULE_FIVE = 4;
-  localparam int FLIT_LINES = 2048;
+  localparam int CLASS_DEPTH_LIMIT = 8;
+  localparam int FLIT_LINES = 2560;
   localparam int SCRATCH_NODE = 480;
   localparam int SCRATCH_NODES = 32;
   localparam int SCRATCH_RULE = 960;
@@ -53,6 +56,7 @@ module sukhona_fc_tb;
   localparam int TREE_CONFIG_A = 6;
   localparam int TREE_CONFIG_B = 7;
   localparam int TREE_CONFIG_C = 8;
+  localparam int TREE_PREFIX = 9;
 
   localparam int SECTION_LOAD_MAIN = 0;
   localparam int SECTION_REBUILD_SUBTREE = 1;
@@ -66,7 +70,8 @@ module sukhona_fc_tb;
   localparam int SECTION_LOAD_CONFIG_A = 9;
   localparam int SECTION_LOAD_CONFIG_B = 10;
   localparam int SECTION_LOAD_CONFIG_C = 11;
-  localparam int SECTIONS = 12;
+  localparam int SECTION_LOAD_PREFIX = 12;
+  localparam int SECTIONS = 13;
 
   // PORTS
   logic         clk;
@@ -133,7 +138,7 @@ module sukhona_fc_tb;
 
   // CASE TABLES
   logic [119:0] key_table [KEYS];
-  logic [107:0] result_table [KEYS];
+  logic [119:0] result_table [KEYS];
   logic [127:0] flit_table [FLIT_LINES];
   int           section_start [SECTIONS];
   int           section_end [SECTIONS];
@@ -735,6 +740,22 @@ module sukhona_fc_tb;
     return key;
   endfunction
 
+  function automatic int long_walk_key();
+    int key;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key = random_key(FIRST_ERROR_KEY, ERROR_KEYS);
+      if ((key_class(key) & CLASS_DEPTH_LIMIT) != 0) begin
+        return key;
+      end
+    end
+    return key;
+  endfunction
+
+  function automatic void push_bad_opcode();
+    push_flit(config_header(4'($urandom_range(15, 5)), 1'($urandom), 1'($urandom), 1'($urandom),
+                            3'($urandom), 2'($urandom), 10'($urandom), next_sequence()));
+  endfunction
+
   // From an idle block, round robin spreads the keys evenly, so every context of every walker is
   // taken, and reads wait among long walks while more keys are allocated behind them.
   task automatic fill_walkers(bit errors);
@@ -1135,6 +1156,22 @@ module sukhona_fc_tb;
     read_all_words(OP_NODE_READ, 'h0F3);
     wait_idle();
 
+    // Half rows rewritten slot by slot
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      address = SCRATCH_RULE + 28 + 4 * pattern;
+      object = pattern ? '1 : '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        push_write(OP_RULE_WRITE, address + slot, object);
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        push_write(OP_RULE_WRITE, address + slot, ~object);
+        for (int other = 0; other < 4; other++) begin
+          read_all_words(OP_RULE_READ, address + other);
+        end
+      end
+      wait_idle();
+    end
+
     // Reads on every walker
     for (int i = 0; i < 3 * WALKERS * CONTEXTS; i++) begin
       address = int'($urandom_range(1023, 0));
@@ -1202,6 +1239,7 @@ module sukhona_fc_tb;
 
   // TEST: ERRORS
   task automatic test_errors();
+    int address;
     tx_ready_percent = 100;
     load(SECTION_LOAD_ERRORS, TREE_ERRORS);
     for (int key = FIRST_ERROR_KEY; key < FIRST_ERROR_KEY + ERROR_KEYS; key++) begin
@@ -1232,6 +1270,55 @@ module sukhona_fc_tb;
     for (int round = 0; round < 6; round++) begin
       fill_walkers(1'b1);
     end
+
+    // Every context ends in an error, in each epoch
+    for (int round = 0; round < 2; round++) begin
+      push_write(OP_RULE_WRITE, SCRATCH_RULE + 40 + round, random_object(), 1'b1, 1'b0);
+      tx_ready_percent = 0;
+      for (int i = 0; i < WALKERS * CONTEXTS + 8; i++) begin
+        push_key(error_key());
+      end
+      wait_cycles(400);
+      tx_ready_percent = 100;
+      for (int i = 0; i < 3 * WALKERS * CONTEXTS; i++) begin
+        push_key(random_key(FIRST_ERROR_KEY, ERROR_KEYS));
+      end
+      wait_idle();
+    end
+
+    // Rule reads close behind rule writes, above busy contexts
+    for (int busy = 0; busy < CONTEXTS; busy++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int i = 0; i < WALKERS * busy; i++) begin
+          push_key(long_walk_key());
+        end
+        for (int w = 0; w < WALKERS; w++) begin
+          push_write(OP_RULE_WRITE, scratch_rule(), random_object());
+          repeat (gap) begin
+            push_bad_opcode();
+          end
+          address = 4 * int'($urandom_range(9, 2)) + int'($urandom_range(3, 0));
+          push_read(OP_RULE_READ, w, int'($urandom_range(3, 0)), address);
+        end
+        wait_idle();
+      end
+    end
+  endtask
+
+  // TEST: PREFIX COMPARE
+  // Every context walks the inner nodes above 255 while the first keys wait for tx_ready.
+  task automatic test_compare();
+    tx_ready_percent = 100;
+    load(SECTION_LOAD_PREFIX, TREE_PREFIX);
+    tx_ready_percent = 0;
+    for (int key = FIRST_PREFIX_KEY; key < FIRST_PREFIX_KEY + PREFIX_KEYS; key++) begin
+      push_key(key);
+    end
+    wait_cycles(200);
+    tx_ready_percent = 80;
+    rx_gap_percent = 10;
+    rx_shuffle = 1'b1;
+    wait_idle(8000);
   endtask
 
   // TEST: RESET
@@ -1508,6 +1595,7 @@ module sukhona_fc_tb;
       "errors": test_errors();
       "reset": test_reset();
       "random": test_random();
+      "compare": test_compare();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
     if (lookups.num() > 0 || responses.size() > 0) begin
