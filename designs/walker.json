@@ -57,7 +57,8 @@
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=compare"
+      "+test=compare",
+      "+test=rule_port"
     ]
   },
   "spec": "doc/interface.rst",

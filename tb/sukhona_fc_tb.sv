@@ -1305,6 +1305,91 @@ module sukhona_fc_tb;
     end
   endtask
 
+  // TEST: RULE PORT CONTENTION
+  function automatic int clean_error_tree_key();
+    int key;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key = random_key(FIRST_ERROR_KEY, ERROR_KEYS);
+      if (expected_result(key, TREE_ERRORS)[10] == 1'b0) begin
+        return key;
+      end
+    end
+    return key;
+  endfunction
+
+  task automatic wait_offered();
+    while (offer_queue.size() > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic test_rule_port();
+    int row;
+    int slot;
+    int word;
+    int choice;
+    watchdog_limit = 400000;
+    tx_ready_percent = 100;
+    load(SECTION_LOAD_ERRORS, TREE_ERRORS);
+    for (int i = 0; i < SCRATCH_RULES; i++) begin
+      push_write(OP_RULE_WRITE, SCRATCH_RULE + i, random_object());
+    end
+    wait_idle();
+
+    // Three rule reads to one walker behind a rule write
+    // Long walks and a low tx_ready keep up to nine contexts of each walker taken, so over the rounds
+    // the reads wait for the port in every context. Each read names another word and slot than the
+    // one before it. The write's response and the bad opcodes fit the decoder's response queue.
+    for (int busy = 0; busy < CONTEXTS - 2; busy++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        for (int w = 0; w < WALKERS; w++) begin
+          tx_ready_percent = 0;
+          for (int i = 0; i < WALKERS * busy; i++) begin
+            push_key(long_walk_key());
+          end
+          push_write(OP_RULE_WRITE, scratch_rule(), random_object());
+          repeat (gap) begin
+            push_bad_opcode();
+          end
+          row = SCRATCH_RULE / 4 + int'($urandom_range(SCRATCH_RULES / 4 - 1, 0));
+          slot = int'($urandom_range(3, 0));
+          word = int'($urandom_range(3, 0));
+          for (int i = 0; i < 3; i++) begin
+            push_read(OP_RULE_READ, w, (word + i) % 4, 4 * row + (slot + i) % 4);
+          end
+          wait_offered();
+          wait_cycles(100);
+          tx_ready_percent = 100;
+          wait_idle();
+        end
+      end
+    end
+
+    // Leaves that wait for the port after every context ended in an error
+    for (int round = 0; round < 24; round++) begin
+      tx_ready_percent = 0;
+      for (int i = 0; i < WALKERS * CONTEXTS; i++) begin
+        push_key(error_key());
+      end
+      wait_offered();
+      wait_cycles(100);
+      tx_ready_percent = 100;
+      wait_idle();
+      for (int i = 0; i < 200; i++) begin
+        choice = int'($urandom_range(9, 0));
+        if (choice < 6) begin
+          push_key(clean_error_tree_key());
+        end else if (choice < 8) begin
+          push_read(OP_RULE_READ, int'($urandom_range(5, 0)), int'($urandom_range(3, 0)),
+                    int'($urandom_range(1023, 0)));
+        end else begin
+          push_write(OP_RULE_WRITE, scratch_rule(), random_object());
+        end
+      end
+      wait_idle();
+    end
+  endtask
+
   // TEST: PREFIX COMPARE
   // Every context walks the inner nodes above 255 while the first keys wait for tx_ready.
   task automatic test_compare();
@@ -1596,6 +1681,7 @@ module sukhona_fc_tb;
       "reset": test_reset();
       "random": test_random();
       "compare": test_compare();
+      "rule_port": test_rule_port();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
     if (lookups.num() > 0 || responses.size() > 0) begin
