@@ -115,3 +115,4 @@ The top's cell counts include its six walker instances. Records:
 - ``walker_setup_repair.rst``: w-place-1 to w-place-2
 - ``contexts_12.rst``: w-synth-1 to w-place-3
 - ``walker_port_registers.rst``: t-place-2 to t-place-3
+- ``mutants.rst``: the mutant runs and the tests they led to
