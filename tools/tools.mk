@@ -19,3 +19,9 @@ prove_equal = python3 tools/equiv.py --top $(1) --sources $(2) --netlist $(3) --
 simulate_four_state = poppy sim --timescale 1ns/1ps -f $(1) \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	--top $(2) $(3) --seed $(4)
+
+# NETLIST SIMULATION
+# $(call simulate_netlist,file list,top,plusargs,seed); registers start at X,
+# and the cell models' timing paths and checks are off.
+simulate_netlist = poppy sim -nospecify --timescale 1ns/1ps -f $(1) --top $(2) $(3) --seed $(4) \
+	--threads $(THREADS)
