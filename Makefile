@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include flow/walker.mk
 include flow/sukhona_fc.mk
+include flow/scan_sim.mk
 include murphi/model.mk
 
 PYTHON ?= python3
