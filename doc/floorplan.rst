@@ -188,16 +188,26 @@ With the port registers at the pins, the walker needs only the port buffer
 and the register on either side. In its slow-corner timing model a request
 pin needs 46 ps to the setup of its register (``BUFx4`` driver), and a
 response pin follows the clock by 77 ps into 10 fF. We give the walker
-100 ps on each side, and the top the rest of the cycle:
+150 ps on each side, and the top the rest of the cycle:
 
-- input delay 1000 - 30 - 100 = 870 ps, where 30 ps is the setup
-  uncertainty,
-- output delay 870 ps in the same way.
+- input delay 1000 - 150 = 850 ps,
+- output delay 850 ps in the same way.
 
-The top's placed timing (SS, ideal clocks, wires from placement) fits these
-shares. Inputs come from the top's dispatch register for rows 1 and 2 and
-from the spine register at the height of row 2 for row 3, across up to
-about 200 um of wire. Outputs go to the merge FIFOs at the south end of the
+The share is set by the request inputs once the tree is built, because
+their setup and hold must fit into one window. Between the maximum input
+delay and the minimum of 20 ps the window must hold the register's setup
+and hold (17 and 8 ps), both uncertainties (30 and 8 ps) and the 5% derate
+of the walker's tree of about 280 ps on each side of both checks (about
+28 ps a check). Those come to about 118 ps. The first share of 100 ps left
+a window of 110 ps, and the walker's first clock tree run (w-cts-1) missed
+setup by 17 ps at the request and response pins while hold repair was still
+short by 11 ps. A share of 150 ps leaves about 12 ps for the skew between a
+port register and the reference register of the port budget.
+
+The top's placed timing (SS, ideal clocks, wires from placement) was first
+fitted to shares of 870 ps. Inputs come from the top's dispatch register for
+rows 1 and 2 and from the spine register at the height of row 2 for row 3,
+across up to about 200 um of wire. Outputs go to the merge FIFOs at the south end of the
 spine, or to the spine register for row 3. The far cases are the row-2
 walkers.
 
@@ -217,16 +227,18 @@ walkers.
      - 81 clock to output into 20 fF
      - 754
 
-Both top shares stay under 870 ps. The spine wire alone needs far less.
+The request path used 853 ps there, so it must gain a few picoseconds in
+the top's clock tree and repair stages to fit 850 ps. The spine wire alone
+needs far less.
 Two ``BUFx4`` stages of 100 um each take about 230 ps at SS, 0.63 V,
 100 C. The placed top spends more, because one dispatch register drives
 the shared request bus to four walkers and the spine register, and its
 repair stops once a path meets. The model's setup grows with the input
 slew, to about 80 ps at the end of its table (320 ps), which is still within
-the walker's 100 ps.
+the walker's 150 ps.
 
 ``scan_en`` reaches every flop's SE and the SRAM enables through a buffer
-tree, which the flow's constraints time at the functional clock. A 100 ps
+tree, which the flow's constraints time at the functional clock. A 150 ps
 share is out of its reach and would stop the repair, so ``scan_en`` and the
 scan chain ends keep 350 ps. They are timed for real only in shift mode.
 
@@ -237,10 +249,10 @@ scan chain ends keep 350 ps. They are timed for real only in shift mode.
      - Delay, min and max (ps)
      - Driver and load
    * - ``rst_n``, ``req_*``
-     - 20 and 870
+     - 20 and 850
      - ``BUFx4_ASAP7_75t_L``
    * - ``resp_*``
-     - 0 and 870
+     - 0 and 850
      - 10 fF
    * - ``scan_en``, ``scan_in``
      - 20 and 350

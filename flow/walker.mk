@@ -30,7 +30,8 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: walker-synth walker-floorplan walker-global-place walker-place walker-timing walker-ci \
+.PHONY: walker-synth walker-floorplan walker-global-place walker-place walker-cts walker-global-route \
+	walker-route walker-final walker-timing walker-ci \
 	walker-check walker-equiv walker-early walker-clean FORCE
 
 # SYNTHESIS
@@ -87,16 +88,82 @@ $(WALKER_BUILD)/placed.def: $(WALKER_BUILD)/stamps/place
 	STAGE=3_place $(walker_layout) flow/save_def.tcl
 	cp $(WALKER_RESULTS)/3_place.def $@
 
-# PLACED TIMING
-# Slow corner, both modes, ideal clocks and wires estimated from placement.
-walker-timing: $(WALKER_BUILD)/placed.def
-	@mkdir -p $(WALKER_BUILD)/timing
-	@for mode in func shift; do \
-		STAGE=3_place MODE=$$mode SDC=constraints/walker_$$mode.sdc REPORTS=$(WALKER_BUILD)/timing \
-			FLOW_HOME=$(FLOW_HOME) $(walker_layout) flow/report_timing.tcl > $(WALKER_BUILD)/timing/$$mode.log 2>&1 \
-			|| { tail -20 $(WALKER_BUILD)/timing/$$mode.log; exit 1; }; \
-		grep "slow: setup" $(WALKER_BUILD)/timing/$$mode.log; \
+# CLOCK TREE
+# The register tree, the SRAM clock taps, then setup and hold repair at both
+# corners against the constraints read again with the tree in place.
+walker-cts: $(WALKER_BUILD)/cts.def
+
+$(WALKER_BUILD)/stamps/cts: $(WALKER_BUILD)/placed.def FORCE
+	$(call content_stamp,$(WALKER_BUILD)/placed.def $(WALKER_SDC) flow/walker/cts.mk \
+		flow/walker/pre_cts.tcl flow/walker/post_cts.tcl)
+
+$(WALKER_BUILD)/cts.def: $(WALKER_BUILD)/stamps/cts
+	$(walker_orfs) do-cts
+	STAGE=4_cts $(walker_layout) flow/save_def.tcl
+	cp $(WALKER_RESULTS)/4_cts.def $@
+
+# ROUTING
+walker-global-route: $(WALKER_BUILD)/global_route.def
+walker-route: $(WALKER_BUILD)/routed.def
+
+$(WALKER_BUILD)/stamps/global_route: $(WALKER_BUILD)/cts.def FORCE
+	$(call content_stamp,$(WALKER_BUILD)/cts.def flow/walker/route.mk flow/walker/global_route.tcl)
+
+$(WALKER_BUILD)/global_route.def: $(WALKER_BUILD)/stamps/global_route
+	$(walker_orfs) do-5_1_grt
+	STAGE=5_1_grt $(walker_layout) flow/save_def.tcl
+	cp $(WALKER_RESULTS)/5_1_grt.def $@
+
+$(WALKER_BUILD)/routed.def: $(WALKER_BUILD)/global_route.def
+	$(walker_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE=5_route $(walker_layout) flow/save_def.tcl
+	cp $(WALKER_RESULTS)/5_route.def $@
+
+# FINISH
+# Fill, the final database, netlist and GDS.
+walker-final: $(WALKER_BUILD)/final.def
+
+$(WALKER_BUILD)/final.def: $(WALKER_BUILD)/routed.def
+	$(walker_orfs) do-finish do-gds
+	cp $(WALKER_RESULTS)/6_final.def $@
+	cp $(WALKER_RESULTS)/6_final.v $(WALKER_BUILD)/final.v
+	cp $(WALKER_RESULTS)/6_final.gds $(WALKER_BUILD)/final.gds
+	$(MAKE) --no-print-directory $(WALKER_BUILD)/reports/clock_insertion.json
+
+# CLOCK INSERTION
+# The mean clock arrival at the port registers, at each corner, from the
+# final database with extracted wires. The top offsets the walker clock pins
+# by it.
+$(WALKER_BUILD)/reports/clock_insertion.json: $(WALKER_RESULTS)/6_final.odb flow/walker/clock_insertion.tcl
+	@mkdir -p $(@D)
+	@for corner in slow fast; do \
+		CORNER_NAME=$$corner WALKER_DB=$(WALKER_RESULTS)/6_final.odb OUT=$(@D)/clock_insertion.$$corner \
+			LIBS="$$([ $$corner = slow ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
+			FLOW_HOME=$(FLOW_HOME) $(LAYOUT) flow/walker/clock_insertion.tcl > $(@D)/clock_insertion.$$corner.log 2>&1 \
+			|| { tail -20 $(@D)/clock_insertion.$$corner.log; exit 1; }; \
+		grep "^port registers" $(@D)/clock_insertion.$$corner.log; \
 	done
+	python3 -c "import json, sys; print(json.dumps({c: float(open('$(@D)/clock_insertion.' + c).read().split()[1]) \
+		for c in ('slow', 'fast')}))" > $@
+
+# STAGE TIMING
+# Both corners and both modes of one stage, one corner a session: ideal
+# clocks at placement, the tree from 4_cts on, global routes at 5_1_grt.
+TIMING_STAGE ?= 3_place
+timing_tree = $(if $(filter 3_%,$(TIMING_STAGE)),0,1)
+timing_wires = $(if $(filter 5_1_grt,$(TIMING_STAGE)),global_route,placement)
+
+walker-timing:
+	@mkdir -p $(WALKER_BUILD)/timing/$(TIMING_STAGE)
+	@for mode in func shift; do for corner in slow fast; do \
+		STAGE=$(TIMING_STAGE) MODE=$$mode CORNER_NAME=$$corner CLOCK_TREE=$(timing_tree) \
+			PARASITICS=$(timing_wires) SDC=constraints/walker_$$mode.sdc \
+			LIBS="$$([ $$corner = slow ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
+			REPORTS=$(WALKER_BUILD)/timing/$(TIMING_STAGE) FLOW_HOME=$(FLOW_HOME) $(walker_layout) \
+			flow/report_timing.tcl > $(WALKER_BUILD)/timing/$(TIMING_STAGE)/$$mode.$$corner.log 2>&1 \
+			|| { tail -20 $(WALKER_BUILD)/timing/$(TIMING_STAGE)/$$mode.$$corner.log; exit 1; }; \
+		grep ": setup WNS" $(WALKER_BUILD)/timing/$(TIMING_STAGE)/$$mode.$$corner.log; \
+	done; done
 
 # CI
 # Through global placement: constraints in both modes, macros, supplies, the

@@ -46,11 +46,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT)/flow/repair_setup.tcl
 export SCAN_CHAINS = 4
 
-# TIMING REPAIR
-# Hold is repaired 10 ps past zero, because flat timing at the top reads hold
-# inside a walker some 5 ps worse than the walker alone.
-export HOLD_SLACK_MARGIN = 10
-
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# LATER STAGES
+include $(WALKER_FLOW)/cts.mk
+include $(WALKER_FLOW)/route.mk
