@@ -25,10 +25,10 @@ check-cases:
 # FUNCTION
 .PHONY: bench-walker bench-top
 bench-top:
-	$(SIGNOFF) run signoff/sukhona_fc.toml --only lock,design,bench,mutants --out build/ci/bench_top
+	$(SIGNOFF) run signoff/sukhona_fc.toml --only lock,design,bench,coverage,mutants --out build/ci/bench_top
 
 bench-walker:
-	$(SIGNOFF) run signoff/walker.toml --only lock,design,bench,mutants --out build/ci/bench_walker
+	$(SIGNOFF) run signoff/walker.toml --only lock,design,bench,coverage,mutants --out build/ci/bench_walker
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
