@@ -10,7 +10,8 @@ name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 [files]
 synth = "build/walker/synth/walker.v"
-def = "build/walker/placed.def"
+def = "build/walker/final.def"
+gds = "build/walker/final.gds"
 
 [[mode]]
 name = "func"

@@ -14,6 +14,7 @@ SITE_WIDTH = 0.054
 PIN_GRID = 0.048  # M4 track pitch, the SRAM pins sit on it
 MACRO_HALO = 2.0
 SHORTEST_ROW = 14.0
+STACK_GAP = 0.96  # between the two SRAMs of a rule column, 20 pin tracks
 
 UTILISATION = 0.53
 SCAN_GROWTH = 1.35 / 1.08  # SDFHx1 over DFFHQNx1
@@ -106,6 +107,9 @@ def place(args):
     # RULE ARRAY
     # One group for each half row, flush with the north and east edges. In a
     # group the west column is mirrored so that both columns face the channel.
+    # The two SRAMs of a column are kept apart, because the lowest pin of the
+    # upper one sits 50 nm above its edge and its M4 wire cannot clear the
+    # lower one's obstruction when they abut.
     group_width = 2 * rule_width + channel
     array_west = x1 - 2 * group_width
     strip = array_west - x0
@@ -115,7 +119,7 @@ def place(args):
         column = deep // 2
         row = deep % 2
         x = array_west + wide * group_width + column * (rule_width + channel)
-        y = snap(y1 - (2 - row) * rule_height, PIN_GRID)
+        y = snap(y1 - (2 - row) * rule_height - (1 - row) * STACK_GAP, PIN_GRID)
         lines.append((name, x, y, "MY" if column == 0 else "R0"))
 
     # NODE BAND
@@ -123,7 +127,7 @@ def place(args):
     pair_width = 2 * node_width + channel
     band_west = x1 - 2 * pair_width
     band_top = y0 + node_height
-    if snap(y1 - 2 * rule_height, PIN_GRID) - band_top < SHORTEST_ROW:
+    if snap(y1 - 2 * rule_height - STACK_GAP, PIN_GRID) - band_top < SHORTEST_ROW:
         sys.exit("floorplan.py: no room between the node band and the rule array")
     for (deep, wide), name in sorted(node.items()):
         x = band_west + wide * pair_width + deep * (node_width + channel)
