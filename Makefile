@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/walker.mk
 include flow/sukhona_fc.mk
 include flow/scan_sim.mk
+include flow/own_checks.mk
 include murphi/model.mk
 
 PYTHON ?= python3
@@ -40,14 +41,14 @@ proofs:
 	cd formal && sby -f --prefix ../build/formal/epoch_tracker epoch_tracker.sby
 
 # PICTURES
-# doc/images holds pictures made by this target from the placed layouts.
+# doc/images holds pictures made by this target from the final layouts.
 CELL_AND_TECH_LEFS = $(TECH_LEF_FILE) $(CELL_LEFS) $(MACRO_LEFS)
 .PHONY: pictures
-pictures: build/walker/placed.def build/sukhona_fc/placed.def
-	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS)" DEF=build/walker/placed.def \
-		IMAGE=doc/images/walker_placed.png RESOLUTION=0.25 openroad -no_init -exit scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS) $(WALKER_LEF)" DEF=build/sukhona_fc/placed.def \
-		IMAGE=doc/images/sukhona_fc_placed.png RESOLUTION=1.0 openroad -no_init -exit scripts/layout_picture.tcl
+pictures: build/walker/final.def build/sukhona_fc/final.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS)" DEF=build/walker/final.def \
+		IMAGE=doc/images/walker.png RESOLUTION=0.25 openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS) $(WALKER_LEF)" DEF=build/sukhona_fc/final.def \
+		IMAGE=doc/images/sukhona_fc.png RESOLUTION=1.0 openroad -no_init -exit scripts/layout_picture.tcl
 
 # FOUR-STATE RUNS
 # The bench's reset and configuration runs in a four-state simulator, where an

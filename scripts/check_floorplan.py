@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -111,7 +112,9 @@ class Def:
         self.signal_layers = set()
         for entry in self.section(text, "NETS"):
             name = unescape(entry.split()[1])
-            self.nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", entry)]
+            # Connections come ahead of the first option; the points of routed wires follow it.
+            connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+            self.nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
             self.signal_layers |= set(re.findall(WIRE, entry))
         self.special_layers = {}
         for entry in self.section(text, "SPECIALNETS"):
@@ -201,7 +204,9 @@ def check_macros(checks, layout, lef, core):
                 problems.append(f"{first[0]} overlaps {second[0]}")
             elif dy > 0 and 0.01 < dx < CHANNEL:
                 problems.append(f"{first[0]} and {second[0]} are {dx:.2f} um apart, less than a {CHANNEL} um channel")
-            elif overlap(first[2], first[4], second[2], second[4]) > 0 and 0.3 < dy_gap < 14.0 + 2 * HALO:
+            # A gap within both halos holds no row, which the halo check
+            # below makes sure of, so only a wider one needs tapped rows.
+            elif overlap(first[2], first[4], second[2], second[4]) > 0 and 2 * HALO < dy_gap < 14.0 + 2 * HALO:
                 problems.append(f"{first[0]} and {second[0]} leave {dy_gap:.2f} um between them")
     # Pins face a channel: a mirrored macro's east edge and an unmirrored one's
     # west edge look at the other column of their pair.
@@ -260,6 +265,17 @@ def check_chains(checks, layout, chains):
     for net, terminals in layout.nets.items():
         for terminal in terminals:
             net_of[terminal] = net
+
+    # Sinks of a net, and of the repeaters that it feeds, such as hold buffers
+    # that repair puts into a routed chain.
+    def reached(net):
+        found = []
+        for inst, pin in sinks[net]:
+            found.append((inst, pin))
+            if inst != "PIN" and pin == "A" and REPEATER.match(layout.components[inst][0]) and (inst, "Y") in net_of:
+                found += reached(net_of[(inst, "Y")])
+        return found
+
     scan_flops = {name for name, (master, _) in layout.components.items() if master.startswith("SDF")}
     problems = []
     lengths = []
@@ -268,15 +284,12 @@ def check_chains(checks, layout, chains):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         length = 0
         while net:
-            following = [inst for inst, pin in sinks[net] if pin == "SI"]
-            ends = [(inst, pin) for inst, pin in sinks[net] if inst == "PIN" and pin == f"scan_out[{chain}]"]
+            following = [inst for inst, pin in reached(net) if pin == "SI"]
             if len(following) > 1:
                 problems.append(f"chain {chain} forks at net {net}")
                 break
             if not following:
-                buffers = [inst for inst, pin in sinks[net] if pin == "A" and not layout.components[inst][0].startswith("SDF")]
-                out = [net_of.get((inst, "Y")) for inst in buffers]
-                if any(("PIN", f"scan_out[{chain}]") in sinks.get(o, []) for o in out) or ends:
+                if ("PIN", f"scan_out[{chain}]") in reached(net):
                     lengths.append(length)
                 else:
                     problems.append(f"chain {chain} ends at net {net} without reaching scan_out[{chain}]")
@@ -610,6 +623,9 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
+    for path in args.config + [args.floorplan, args.placed] + args.lef:
+        if not os.path.isfile(path):
+            sys.exit(f"check_floorplan.py: no file {path}")
 
     settings = {}
     for path in args.config:

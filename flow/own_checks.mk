@@ -1,0 +1,75 @@
+SIGNOFF ?= signoff
+SIGNOFF_RUNS ?= build/signoff
+WALKER_SIGNOFF ?= $(SIGNOFF_RUNS)/walker
+TOP_SIGNOFF ?= $(SIGNOFF_RUNS)/sukhona_fc
+OWN_CHECKS ?= build/own_checks
+
+.PHONY: flat-timing ir-total targets walker-signoff top-signoff signoff
+
+# FLAT TIMING
+# Both final netlists with their extracted wires, every mode at both corners,
+# one corner a session.
+FLAT_TIMING := $(OWN_CHECKS)/flat_timing
+
+flat-timing:
+	@mkdir -p $(FLAT_TIMING)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+		log=$(FLAT_TIMING)/$$mode.$$corner.log; \
+		MODE=$$mode CORNER_NAME=$$corner SDC=constraints/sukhona_fc_$$mode.sdc \
+			LIBS="$$([ $$corner = SS ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
+			TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v WALKER_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
+			TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef WALKER_SPEF=$(WALKER_SIGNOFF)/parasitics/$$corner.spef \
+			TOP_REPORT=$(TOP_SIGNOFF)/report.json REPORTS=$(FLAT_TIMING) \
+			$(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1; result=$$?; \
+		grep -E "^(flat|crossing|clock) " $$log; \
+		if [ $$result != 0 ]; then grep -E "^(Error|flat_timing.tcl:)" $$log || tail -5 $$log; status=1; fi; \
+	done; done; [ $$status = 0 ]
+
+# IR DROP OF BOTH LEVELS
+ir-total:
+	python3 scripts/ir_total.py --walker $(WALKER_SIGNOFF) --top $(TOP_SIGNOFF)
+
+# FLOORPLAN TARGETS
+# Utilisation at placement start, outlines, channels, pins and the SLVT share,
+# on the layouts that were signed off.
+targets:
+	@status=0; \
+	python3 scripts/check_floorplan.py --config flow/walker/config.mk \
+		--floorplan $(WALKER_BUILD)/floorplan.def --placed $(WALKER_SIGNOFF)/layout/final.def \
+		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
+	python3 scripts/check_floorplan.py --level top \
+		--config flow/sukhona_fc/config.mk $(TOP_BUILD)/floorplan/floorplan.mk \
+		--floorplan $(TOP_BUILD)/floorplan.def --placed $(TOP_SIGNOFF)/layout/final.def \
+		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(WALKER_LEF) || status=1; \
+	python3 scripts/slvt_share.py walker=$(WALKER_SIGNOFF)/layout/final.def \
+		sukhona_fc=$(TOP_SIGNOFF)/layout/final.def || status=1; \
+	[ $$status = 0 ]
+
+# SIGN-OFF OF EVERY LEVEL
+# From the checkout to both GDS, the sign-off command on each level, then
+# the project's own checks on what it signed off. Every step runs even where
+# an earlier one failed, and the summary gives each step's result.
+walker-signoff:
+	$(SIGNOFF) run signoff/walker.toml
+
+top-signoff:
+	$(SIGNOFF) run signoff/sukhona_fc.toml
+
+FINAL_GATE_NETLISTS := WALKER_GATE_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
+	TOP_GATE_NETLIST=$(TOP_SIGNOFF)/layout/final.v GATE_RUNS=$(OWN_CHECKS)/gate
+SIGNOFF_STEPS := walker-final top-final walker-signoff top-signoff walker-scan-shift top-scan-shift \
+	top-four-state flat-timing ir-total targets
+
+signoff:
+	@mkdir -p $(OWN_CHECKS)/logs
+	@rm -f $(OWN_CHECKS)/summary
+	@for step in $(SIGNOFF_STEPS); do \
+		log=$(OWN_CHECKS)/logs/$$step.log; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step $(FINAL_GATE_NETLISTS) 2>&1 | tee $$log; \
+		result=$${PIPESTATUS[0]}; \
+		verdict=$$(grep -o "^SIGNOFF [A-Z]*" $$log | tail -1); \
+		printf '%-18s %s %s\n' $$step "$$([ $$result = 0 ] && echo pass || echo FAIL)" "$$verdict" \
+			>> $(OWN_CHECKS)/summary; \
+	done
+	@echo "SIGN-OFF SUMMARY"; cat $(OWN_CHECKS)/summary
+	@! grep -q FAIL $(OWN_CHECKS)/summary
