@@ -99,8 +99,20 @@ module dispatcher
   end
 
   // CHECKS
+  // The checks wait for the first reset, because from an unknown start the
+  // reset register can read inactive before any reset has acted.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int w = 0; w < WALKERS; w++) begin
         assert (!(credit_return[w] && credit[w] == CREDIT_W'(CONTEXTS)));
         assert (!(credit_take[w] && credit[w] == '0));

@@ -50,8 +50,20 @@ module epoch_tracker #(
   end
 
   // CHECKS
+  // The checks wait for the first reset, because from an unknown start the
+  // reset register can read inactive before any reset has acted.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(count_up[0] && !count_down[0] && in_flight[0] == '1));
       assert (!(count_down[0] && !count_up[0] && in_flight[0] == '0));
       assert (!(count_up[1] && !count_down[1] && in_flight[1] == '1));

@@ -148,8 +148,20 @@ module result_merge
   );
 
   // CHECKS
+  // The checks wait for the first reset, because from an unknown start the
+  // reset register can read inactive before any reset has acted.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int w = 0; w < WALKERS; w++) begin
         assert (!(result_valid[w] && queue_full[w]));
         assert (!(result_valid[w] && result_data[w][43:42] != 2'b00));

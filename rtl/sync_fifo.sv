@@ -63,8 +63,20 @@ module sync_fifo #(
   end
 
   // CHECKS
+  // The checks wait for the first reset, because from an unknown start the
+  // reset register can read inactive before any reset has acted.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && full));
       assert (!(pop && !head_valid));
       assert (head_valid == (count != '0));

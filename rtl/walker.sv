@@ -274,8 +274,20 @@ module walker
   // ORDER CHECKS
   // A rule read still waiting at a write-back came in before that write, and
   // would now see it.
+  // The checks wait for the first reset, because from an unknown start the
+  // reset register can read inactive before any reset has acted.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(rule_write_back && rule_pending != '0))
         else $error("rule read overtaken by a later rule write");
     end

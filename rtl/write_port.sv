@@ -178,8 +178,20 @@ module write_port
   end
 
   // ORDER CHECKS
+  // The checks wait for the first reset, because from an unknown start the
+  // reset register can read inactive before any reset has acted.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(accept_rule_write && rmw_pending))
         else $error("rule writes closer than the read-modify-write");
     end
