@@ -188,10 +188,10 @@ With the port registers at the pins, the walker needs only the port buffer
 and the register on either side. In its slow-corner timing model a request
 pin needs 46 ps to the setup of its register (``BUFx4`` driver), and a
 response pin follows the clock by 77 ps into 10 fF. We give the walker
-150 ps on each side, and the top the rest of the cycle:
+180 ps on each side, and the top the rest of the cycle:
 
-- input delay 1000 - 150 = 850 ps,
-- output delay 850 ps in the same way.
+- input delay 1000 - 180 = 820 ps,
+- output delay 820 ps in the same way.
 
 The share is set by the request inputs once the tree is built, because
 their setup and hold must fit into one window. Between the maximum input
@@ -201,8 +201,14 @@ of the walker's tree of about 280 ps on each side of both checks (about
 28 ps a check). Those come to about 118 ps. The first share of 100 ps left
 a window of 110 ps, and the walker's first clock tree run (w-cts-1) missed
 setup by 17 ps at the request and response pins while hold repair was still
-short by 11 ps. A share of 150 ps leaves about 12 ps for the skew between a
-port register and the reference register of the port budget.
+short by 11 ps. A share of 150 ps still missed by up to 5 ps at the first
+whole sign-off run (w-signoff-1, hold at TT and setup at SS on ``req_data``),
+and 160 ps missed setup by 5 ps (w-signoff-2). The reference register of
+the budget is the one nearest the mean arrival, and most registers are
+context registers behind clock gates, which the timer puts about 25 ps
+after the ungated port registers at SS. A share of 180 ps covers that skew
+at both corners. The top can spare it: its routed timing against the
+walker's model had 125 ps of setup slack (t-route runs).
 
 The top's placed timing (SS, ideal clocks, wires from placement) was first
 fitted to shares of 870 ps. Inputs come from the top's dispatch register for
@@ -227,18 +233,18 @@ walkers.
      - 81 clock to output into 20 fF
      - 754
 
-The request path used 853 ps there, so it must gain a few picoseconds in
-the top's clock tree and repair stages to fit 850 ps. The spine wire alone
+The request path used 853 ps there with ideal clocks, and the routed top
+meets it against the walker's model with room to spare. The spine wire alone
 needs far less.
 Two ``BUFx4`` stages of 100 um each take about 230 ps at SS, 0.63 V,
 100 C. The placed top spends more, because one dispatch register drives
 the shared request bus to four walkers and the spine register, and its
 repair stops once a path meets. The model's setup grows with the input
 slew, to about 80 ps at the end of its table (320 ps), which is still within
-the walker's 150 ps.
+the walker's 180 ps.
 
 ``scan_en`` reaches every flop's SE and the SRAM enables through a buffer
-tree, which the flow's constraints time at the functional clock. A 150 ps
+tree, which the flow's constraints time at the functional clock. A 180 ps
 share is out of its reach and would stop the repair, so ``scan_en`` and the
 scan chain ends keep 350 ps. They are timed for real only in shift mode.
 
@@ -249,10 +255,10 @@ scan chain ends keep 350 ps. They are timed for real only in shift mode.
      - Delay, min and max (ps)
      - Driver and load
    * - ``rst_n``, ``req_*``
-     - 20 and 850
+     - 20 and 820
      - ``BUFx4_ASAP7_75t_L``
    * - ``resp_*``
-     - 0 and 850
+     - 0 and 820
      - 10 fF
    * - ``scan_en``, ``scan_in``
      - 20 and 350
@@ -304,9 +310,55 @@ its M7 straps. The walker's share of the static drop is 0.5% (3.2 mV at
 0.63 V), for 64 mW of SRAM power at full read rate and an estimated 25 to
 40 mW of logic.
 
+Over the SRAMs the M5 straps run at twice that density (2.7 um for each
+net), because each SRAM draws its full read power at its centre and the
+core's density alone left 0.52% of drop there. The core's straps stop 2 um
+from the SRAMs' pin edges only, and run to their north and south edges, so
+that the first row beside an SRAM has both of its rails on the straps.
+
 The kit's rules need a set via cut pitch only between M6 and M7 and between
 M8 and M9, which the top builds. The walker's own vias use the default
 arrays.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge. The register tree is built by the tree
+builder with leaves of at most 24 pins within 50 um, a ``BUFx24`` root and
+skew bounded at 20 ps, so that it spends no skew on timing and the port
+registers stay near the mean arrival that the port budgets count from. It
+has seven levels, about 340 buffers and 275 to 285 ps of insertion at SS.
+The 30 clock gates sit about 130 ps after the root, and their branches are
+balanced with the rest.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+so that the SRAMs get no macro tree of their own, and they are clocked
+ahead of the registers instead. A small tree from the root buffer's output
+has a ``BUFx16f`` hub at the middle of the clock pins of each SRAM type in
+each half of the walker, and a ``BUFx6f`` beside each clock pin. The node
+SRAMs arrive about 80 ps and the rule SRAMs 24 to 34 ps ahead of the
+registers' mean at SS. That lead meets most of the SRAMs' 50 ps input hold,
+and it is time gained for the read data on its way through the bank muxes.
+The cost is setup into the SRAMs, whose address and data come straight from
+registers.
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+so that the port budgets count from the registers' mean arrival, and setup
+and hold are repaired at SS and FF together, hold with 10 ps of margin.
+
+Routing
+-------
+
+Signals and the clock use M2 to M6. Global routing keeps the platform's
+25% reserve on M2, for pin access at the cells, and none on M3 to M6,
+because its only overflow sat at the rule SRAMs' pin edges, where about 520
+pins a macro leave their M4 stubs. The two SRAMs of each rule column stand
+0.96 um apart, because abutted they left spacing and short markers at the
+upper one's lowest pin.
+
+The ECO stage then extracts the routed walker and repairs what is left at
+SS, TT and FF in one session, legalizes only new and resized cells, fills
+every row and routes the nets that it touched.
 
 Scan
 ----

@@ -31,7 +31,7 @@ define content_stamp
 endef
 
 .PHONY: walker-synth walker-floorplan walker-global-place walker-place walker-cts walker-global-route \
-	walker-route walker-final walker-timing walker-ci \
+	walker-route walker-eco walker-final walker-timing walker-ci \
 	walker-check walker-equiv walker-early walker-clean FORCE
 
 # SYNTHESIS
@@ -114,30 +114,56 @@ $(WALKER_BUILD)/global_route.def: $(WALKER_BUILD)/stamps/global_route
 	STAGE=5_1_grt $(walker_layout) flow/save_def.tcl
 	cp $(WALKER_RESULTS)/5_1_grt.def $@
 
-$(WALKER_BUILD)/routed.def: $(WALKER_BUILD)/global_route.def
-	$(walker_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	STAGE=5_route $(walker_layout) flow/save_def.tcl
-	cp $(WALKER_RESULTS)/5_route.def $@
+$(WALKER_BUILD)/stamps/route: $(WALKER_BUILD)/global_route.def FORCE
+	$(call content_stamp,$(WALKER_BUILD)/global_route.def flow/walker/route.mk)
+
+$(WALKER_BUILD)/routed.def: $(WALKER_BUILD)/stamps/route
+	$(walker_orfs) do-5_2_route
+	STAGE=5_2_route $(walker_layout) flow/save_def.tcl
+	cp $(WALKER_RESULTS)/5_2_route.def $@
+
+# ECO
+# eco.tcl repairs what extraction shows on the routed database at all three
+# corners, fills the rows and routes the nets that it touched. Its result
+# starts the flow variant eco, in which the finish follows.
+WALKER_ECO_RESULTS := $(WALKER_BUILD)/results/asap7/walker/eco
+walker-eco: $(WALKER_BUILD)/eco.def
+
+$(WALKER_BUILD)/stamps/eco: $(WALKER_BUILD)/routed.def FORCE
+	$(call content_stamp,$(WALKER_BUILD)/routed.def $(WALKER_SDC) flow/eco.tcl flow/slack.tcl)
+
+$(WALKER_BUILD)/eco.def: $(WALKER_BUILD)/stamps/eco
+	@mkdir -p $(WALKER_ECO_RESULTS) $(WALKER_BUILD)/eco
+	SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+		TYPICAL_LIBS="$(call asap7_cells,TT) $(MACRO_LIBS)" \
+		ROUTED_DB=$(WALKER_RESULTS)/5_2_route.odb ROUTED_SDC=$(WALKER_RESULTS)/5_1_grt.sdc \
+		ECO_DB=$(WALKER_ECO_RESULTS)/5_2_route.odb ECO_SDC=$(WALKER_ECO_RESULTS)/5_1_grt.sdc ECO_DEF=$@.new \
+		REPORTS=$(WALKER_BUILD)/eco FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+		SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_RESERVE="M2 0.25 M3-M6 0.0" \
+		LEVEL_SDC=constraints/walker_flow.sdc ECO_HOLD_MARGIN=8 \
+		$(LAYOUT) flow/eco.tcl > $(WALKER_BUILD)/eco/eco.log 2>&1 || (tail -20 $(WALKER_BUILD)/eco/eco.log; exit 1)
+	@grep -E "^eco.tcl:" $(WALKER_BUILD)/eco/eco.log
+	mv $@.new $@
 
 # FINISH
 # Fill, the final database, netlist and GDS.
 walker-final: $(WALKER_BUILD)/final.def
 
-$(WALKER_BUILD)/final.def: $(WALKER_BUILD)/routed.def
-	$(walker_orfs) do-finish do-gds
-	cp $(WALKER_RESULTS)/6_final.def $@
-	cp $(WALKER_RESULTS)/6_final.v $(WALKER_BUILD)/final.v
-	cp $(WALKER_RESULTS)/6_final.gds $(WALKER_BUILD)/final.gds
+$(WALKER_BUILD)/final.def: $(WALKER_BUILD)/eco.def
+	$(walker_orfs) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(WALKER_ECO_RESULTS)/6_final.def $@
+	cp $(WALKER_ECO_RESULTS)/6_final.v $(WALKER_BUILD)/final.v
+	cp $(WALKER_ECO_RESULTS)/6_final.gds $(WALKER_BUILD)/final.gds
 	$(MAKE) --no-print-directory $(WALKER_BUILD)/reports/clock_insertion.json
 
 # CLOCK INSERTION
 # The mean clock arrival at the port registers, at each corner, from the
 # final database with extracted wires. The top offsets the walker clock pins
 # by it.
-$(WALKER_BUILD)/reports/clock_insertion.json: $(WALKER_RESULTS)/6_final.odb flow/walker/clock_insertion.tcl
+$(WALKER_BUILD)/reports/clock_insertion.json: $(WALKER_ECO_RESULTS)/6_final.odb flow/walker/clock_insertion.tcl
 	@mkdir -p $(@D)
 	@for corner in slow fast; do \
-		CORNER_NAME=$$corner WALKER_DB=$(WALKER_RESULTS)/6_final.odb OUT=$(@D)/clock_insertion.$$corner \
+		CORNER_NAME=$$corner WALKER_DB=$(WALKER_ECO_RESULTS)/6_final.odb OUT=$(@D)/clock_insertion.$$corner \
 			LIBS="$$([ $$corner = slow ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
 			FLOW_HOME=$(FLOW_HOME) $(LAYOUT) flow/walker/clock_insertion.tcl > $(@D)/clock_insertion.$$corner.log 2>&1 \
 			|| { tail -20 $(@D)/clock_insertion.$$corner.log; exit 1; }; \

@@ -21,6 +21,11 @@ sdc = ["constraints/walker_func.sdc"]
 name = "shift"
 sdc = ["constraints/walker_shift.sdc"]
 
+[[allow]]
+what = "constant_output"
+names = ["resp_data[42]", "resp_data[43]"]
+reason = "bits 43:42 of a walker response are specified as zero (walker port note, response fields)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -34,16 +39,16 @@ output_ns = [0.0, 0.350]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# The walker keeps 150 ps behind each request and response pin, so the top's
+# The walker keeps 180 ps behind each request and response pin, so the top's
 # wiring has the rest of the cycle (the floorplan note derives it).
 [[timing.port]]
 name = "req_*"
-input_ns = [0.020, 0.850]
+input_ns = [0.020, 0.820]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = "resp_*"
-output_ns = [0.0, 0.850]
+output_ns = [0.0, 0.820]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0

@@ -17,7 +17,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# The core's M5 straps cross each SRAM and drop onto its M4 rails.
-define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo 2.0
+# M5 straps cross each SRAM at twice the core's density and drop onto its M4
+# rails. Each SRAM draws its full read power at its centre, and with the
+# core's density alone the drop there was 0.52% (run w-signoff-1).
+# The core's straps stop 2 um from the SRAMs' pin edges only. Above and
+# below an SRAM they run to its edge, because the first row beside it starts
+# at the 2 um row halo, and straps stopped at the same line missed that
+# row's lower rail: the rail was fed over 55 um of M2, and a clock buffer on
+# it dropped 1.15% (run w-ir-1).
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.0 0.0 2.0 0.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 

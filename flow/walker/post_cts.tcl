@@ -56,7 +56,7 @@ dict for {macro srams} $groups {
     incr sum_y $y
   }
   set hub [odb::dbInst_create $block $hub_master sram_clock_hub_$macro]
-  set hub_net [odb::dbNet_create $block sram_clock_hub_$macro]
+  set hub_net [odb::dbNet_create $block sram_clock_hub_net_$macro]
   $hub_net setSigType CLOCK
   [$hub findITerm A] connect $root_net
   [$hub findITerm Y] connect $hub_net

@@ -1,0 +1,18 @@
+name,figure,value
+walker,bench_lookup_latency_cycles,42
+walker,bench_mlookups_per_s,750
+walker,bench_node_loop_cycles,4
+walker,bench_workload_end_ns,3917
+walker,bench_workload_start_ns,1517
+walker,cell_area_um2,2719.81
+walker,core_area_um2,33199
+walker,die_area_um2,33199
+walker,excepted_endpoints,0
+walker,exceptions,2
+walker,hold_slack_ns,0.004909
+walker,period_ns,1
+walker,power_mw,102.418
+walker,setup_slack_ns,0.000325
+walker,synth_cells,12097
+walker,timed_endpoints,19160
+walker,wire_length_um,355916
