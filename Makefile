@@ -33,7 +33,10 @@ bench-walker:
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: check-cases proofs bench-top bench-walker walker-ci walker-early top-check top-early
+# The top's checks take the walker's views from its placed database, so that
+# CI stops at placement at both levels.
+ci: check-cases proofs bench-top bench-walker walker-ci walker-early
+	$(MAKE) --no-print-directory top-check top-early WALKER_DB=$(WALKER_RESULTS)/3_place.odb
 
 # PROOFS
 .PHONY: proofs

@@ -86,7 +86,9 @@ against over 2,000 free tracks on M3, M5 and M7 in the 36 um between the
 halos.
 
 Two inclusive placement regions hold the top's logic where the plan puts
-it. Repair buffers and other cells may still enter them.
+it. The legalizer keeps every cell that is not a member out of a region, so
+the placement stage's repair buffers stand beside them, and the regions are
+removed before the clock tree (see below).
 
 .. list-table::
    :header-rows: 1
@@ -221,9 +223,10 @@ scan_en.
 Timing at placement
 -------------------
 
-The walker views come from the walker's placed database, before its clock
-tree, so the figures below are estimates with ideal clocks at the slow
-corner.
+These figures are from run t-place-3, with walker views from the walker's
+placed database before its clock tree, ideal clocks and the slow corner, so
+they are estimates. The routed figures are in the sections below and in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -248,5 +251,131 @@ scan paths into the walkers and ``scan_en`` ten cycles of setup, since they
 carry only shift data. ``make top-check`` holds the placed top to the
 outline, channel, pin, layer, scan and tap targets in CI.
 
-Not yet done: the clock tree, routing and the sign-off analysis of the drop
-on this grid.
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge and climbs the centre line of
+the spine as a trunk of BUFx12f buffers, one at the height of each row's
+walker clock pins (1, 194.2 and 376.5 um) and a repeater halfway between
+rows. Each row takes its tap from the trunk at its own height. Every register
+of the top is put on the tap of the row that it lies beside, which gives
+4,109 registers to row 1 and the 291 spine registers to row 2. Row 3 holds
+no register of the top, so its trunk serves only the walkers. The tree
+builder builds below the two taps only, with a skew limit of 30 ps, and
+clock wires are estimated on M5.
+
+Each walker has its own tree, and its port registers are clocked its
+insertion delay after its clock pin, as the walker's flow measures it
+(305.0 ps slow, 196.6 ps fast at the last run). The walker pins are kept off
+the tree builder, so that they do not end up on a macro tree of their own.
+After the tree each pin gets a BUFx16f beside it, fed from the trunk of its
+row. We then bring every register of the top to one latency, and every
+walker pin to that latency less the insertion delay:
+
+- The common latency is the later of the rows' own latency and of what the
+  farthest walker needs. A row 3 pin cannot be clocked before 213 ps at the
+  slow corner, so with its insertion delay the top waits until about 524 ps.
+- A delay line of BUFx4 buffers ahead of each tap and each walker driver
+  brings it to that latency, within half a buffer (about 12 ps) at the slow
+  corner. At the last run the taps took 14 and 10 buffers, the walkers of
+  rows 1, 2 and 3 took 6, 3 and 0.
+
+The long latency costs little. Paths inside the top diverge only below the
+taps, and the walker paths, which diverge at the trunk, have the 820 ps
+budget of the walker pins. Port budgets count from the mean clock arrival,
+so they do not move with it.
+
+The placement regions are removed before the tree is built, because the
+legalizer keeps every cell that is not a member out of a region. Left in
+place, they pushed the tree, delay and repair buffers into the channels
+beside the pins, where some 800 buffers of the scan_en tree piled up.
+The port buffers, which the regions had pushed into the channel under
+``u_walker0`` and ``u_walker1``, go back under their pins. The scan_en tree
+below its port buffer is built anew by place, in runs of up to 32 enable
+pins no more than 8 um apart in height behind a BUFx4 each, with a leaf of
+its own for each walker pin, and runs of 12 leaves behind a BUFx12f. Repair
+may size these buffers but does not buffer their nets, because earlier
+passes of repair had grown the net into a chain of 58 levels.
+
+After the walkers are hung, the flow SDC is read again with the tree built,
+so that the port delays count from the registers' mean arrival, and slew,
+setup and hold (5 ps margin) are repaired at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - mean latency of the top's registers
+     - 524.9 ps
+     - 309.4 ps
+   * - spread of the registers' arrivals
+     - 21.4 ps
+     - 7.1 ps
+   * - walker port registers against that mean
+     - -7.8 to -1.4 ps
+     - +11.7 to +26.3 ps
+   * - worst slew into a walker request pin
+     - 144.4 ps
+     -
+
+The walker offsets move between the corners, because the walker's tree slows
+down less than the top's from fast to slow. The figures are the flow's, on
+wires estimated from placement.
+
+Routing
+-------
+
+Signals use M2 to M7 and clocks M4 to M7. Global routing keeps the flow's
+repair on its own estimates. ``global_route.tcl`` then stops the flow
+before detailed routing if any gcell is over its capacity, or if setup is
+worse than -20 ps or hold worse than -5 ps at either corner. ASAP7 has no
+antenna rules, so no antenna repair runs.
+
+The ECO stage (``eco.tcl``) works on the routed database. It extracts the
+wires, reads them for each corner, and repairs slew, setup and hold (5 ps
+margin) with logic and pins as routed. Only new and resized cells are
+legalized. Decap and filler cells then fill every free site, wide
+ones first. The wires of every net whose cells or pins changed are removed,
+and an incremental global route and a detailed route wire them again. The
+final stage adds no fill of its own, writes the final DEF, netlist and
+extraction, and streams the GDS with the walker's own merged in.
+
+Nets that the scripts create never take the name of an instance. A SPEF
+reader takes ``NAME:NODE`` for a pin of instance ``NAME`` where both exist,
+and sign-off then timed those nets without their wires, which put row 2
+about 55 ps early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow
+     - Hold WNS, fast
+     - Other
+   * - clock tree, placement wires
+     - 64.2 ps
+     - 6.4 ps
+     -
+   * - global route
+     - 131.9 ps
+     - 8.8 ps
+     - no gcell over capacity
+   * - detailed route, extracted
+     - 169.3 ps
+     - 9.0 ps
+     - 0 router violations
+   * - ECO, extracted
+     - 168.9 ps
+     - 10.1 ps
+     - 0 router violations, 209 hold buffers
+   * - sign-off, func mode
+     - 175.7 ps
+     - 10.0 ps
+     - clock skew 28.5 ps, port skew 20.4 ps, clock slew 23.8 ps
+
+TNS is 0 at every stage and corner. Setup and hold pass at SS, TT and FF in
+both modes at sign-off, and so do slew, capacitance and the clock checks.
+The static drop on this grid and DRC and LVS of the final GDS are left to
+the whole sign-off run.

@@ -14,9 +14,16 @@ TOP_SDC := constraints/sukhona_fc.sdc constraints/sukhona_fc_flow.sdc \
 
 # WALKER VIEWS
 # The hardened walker enters as its abstract and a timing model for each
-# corner, written here from its placed database.
+# corner. They are written from the routed walker, with its extracted wires
+# and propagated clock, unless WALKER_DB names another of its databases, such
+# as the placed one (3_place.odb), which has no tree yet.
 WALKER_PLACED ?= build/walker/placed.def
-WALKER_DB ?= build/walker/results/asap7/walker/base/3_place.odb
+WALKER_FINAL_DB := build/walker/results/asap7/walker/eco/6_final.odb
+WALKER_DB ?= $(WALKER_FINAL_DB)
+WALKER_ROUTED := $(filter $(WALKER_FINAL_DB),$(WALKER_DB))
+WALKER_SOURCE := $(if $(WALKER_ROUTED),walker-final,$(WALKER_PLACED))
+WALKER_INSERTION ?= $(if $(WALKER_ROUTED),build/walker/reports/clock_insertion.json)
+WALKER_GDS ?= $(if $(WALKER_ROUTED),build/walker/final.gds,$(wildcard build/walker/final.gds))
 WALKER_VIEWS ?= $(TOP_BUILD)/walker
 WALKER_LEF ?= $(WALKER_VIEWS)/walker.lef
 WALKER_SLOW_LIB ?= $(WALKER_VIEWS)/walker_slow.lib
@@ -28,7 +35,8 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/sukhona_fc/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" WALKER_LEF=$(abspath $(WALKER_LEF)) \
-	WALKER_SLOW_LIB=$(abspath $(WALKER_SLOW_LIB)) WALKER_FAST_LIB=$(abspath $(WALKER_FAST_LIB))
+	WALKER_SLOW_LIB=$(abspath $(WALKER_SLOW_LIB)) WALKER_FAST_LIB=$(abspath $(WALKER_FAST_LIB)) \
+	WALKER_INSERTION=$(abspath $(WALKER_INSERTION))
 top_layout = RESULTS=$(TOP_RESULTS) SLOW_LIBS="$(SLOW_CELL_LIBS) $(WALKER_SLOW_LIB)" $(LAYOUT)
 
 # Each stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -40,13 +48,13 @@ define top_stamp
 endef
 
 .PHONY: top-walker-views top-synth top-floorplan top-global-place top-place top-timing top-check top-early \
-	top-clean FORCE
+	top-cts top-route top-eco top-final top-clean FORCE
 
 # WALKER ABSTRACT
 top-walker-views: $(WALKER_LEF) $(WALKER_SLOW_LIB) $(WALKER_TYPICAL_LIB) $(WALKER_FAST_LIB)
 
-$(TOP_BUILD)/stamps/walker_views: $(WALKER_PLACED) FORCE
-	$(call top_stamp,$(WALKER_DB) constraints/walker.sdc constraints/walker_flow.sdc \
+$(TOP_BUILD)/stamps/walker_views: $(WALKER_SOURCE) FORCE
+	$(call top_stamp,$(WALKER_DB) constraints/walker.sdc constraints/walker_views.sdc \
 		flow/sukhona_fc/walker_views.tcl)
 
 $(TOP_BUILD)/walker/walker.lef $(TOP_BUILD)/walker/walker_slow.lib &: $(TOP_BUILD)/stamps/walker_views
@@ -134,6 +142,95 @@ top-timing: $(TOP_BUILD)/placed.def
 			|| { tail -20 $(TOP_BUILD)/timing/$$mode.log; exit 1; }; \
 		grep "slow: setup" $(TOP_BUILD)/timing/$$mode.log; \
 	done
+
+# CLOCK TREE
+# cts.tcl draws the trunk and its row taps, the tree builder builds below the
+# taps, and post_cts.tcl hangs the walkers on the trunk, repairs both corners
+# and reports the tree.
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/sukhona_fc/base
+top-cts: $(TOP_BUILD)/cts.def
+
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/placed.def FORCE
+	$(call top_stamp,$(TOP_BUILD)/placed.def $(TOP_SDC) $(WALKER_SLOW_LIB) $(WALKER_FAST_LIB) \
+		$(WALKER_INSERTION) flow/sukhona_fc/config.mk flow/sukhona_fc/clock_tree.mk flow/sukhona_fc/cts.tcl \
+		flow/sukhona_fc/post_cts.tcl flow/slack.tcl)
+
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts
+	$(top_orfs) do-4_1_cts do-4_cts
+	STAGE=4_cts $(top_layout) flow/save_def.tcl
+	cp $(TOP_RESULTS)/4_cts.def $@
+	@grep -E "^(cts|post_cts).tcl:" $(TOP_LOGS)/4_1_cts.log
+
+# ROUTING
+# global_route.tcl stops the flow after global routing where a gcell is over
+# its capacity or timing is still far from met, so that detailed routing
+# starts only from a sound global route.
+top-route: $(TOP_BUILD)/routed.def
+
+$(TOP_BUILD)/stamps/global_route: $(TOP_BUILD)/cts.def FORCE
+	$(call top_stamp,$(TOP_BUILD)/cts.def flow/sukhona_fc/routing.mk flow/sukhona_fc/global_route.tcl \
+		flow/slack.tcl)
+
+$(TOP_BUILD)/global_route.def: $(TOP_BUILD)/stamps/global_route
+	$(top_orfs) do-5_1_grt
+	STAGE=5_1_grt $(top_layout) flow/save_def.tcl
+	cp $(TOP_RESULTS)/5_1_grt.def $@
+	@grep -E "^global_route.tcl:" $(TOP_LOGS)/5_1_grt.log
+
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/global_route.def FORCE
+	$(call top_stamp,$(TOP_BUILD)/global_route.def flow/sukhona_fc/routing.mk)
+
+$(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route
+	$(top_orfs) do-5_2_route
+	STAGE=5_2_route $(top_layout) flow/save_def.tcl
+	cp $(TOP_RESULTS)/5_2_route.def $@
+	@grep -E "DRT-0199|Number of violations" $(TOP_LOGS)/5_2_route.log | tail -2
+
+# ECO
+# eco.tcl repairs what extraction shows on the routed database, fills the
+# rows and routes the nets that it touched. Its result starts the flow
+# variant eco, in which the final report and the GDS follow.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/sukhona_fc/eco
+top-eco: $(TOP_BUILD)/eco.def
+
+$(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/routed.def FORCE
+	$(call top_stamp,$(TOP_BUILD)/routed.def $(WALKER_SLOW_LIB) $(WALKER_FAST_LIB) flow/eco.tcl \
+		flow/slack.tcl)
+
+$(TOP_BUILD)/eco.def: $(TOP_BUILD)/stamps/eco
+	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/eco
+	SLOW_LIBS="$(SLOW_CELL_LIBS) $(WALKER_SLOW_LIB)" FAST_LIBS="$(FAST_CELL_LIBS) $(WALKER_FAST_LIB)" \
+		ROUTED_DB=$(TOP_RESULTS)/5_2_route.odb ROUTED_SDC=$(TOP_RESULTS)/5_1_grt.sdc \
+		ECO_DB=$(TOP_ECO_RESULTS)/5_2_route.odb ECO_SDC=$(TOP_ECO_RESULTS)/5_1_grt.sdc ECO_DEF=$@.new \
+		REPORTS=$(TOP_BUILD)/eco FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+		SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_RESERVE="M2-M7 0.25" \
+		$(LAYOUT) flow/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1 || (tail -20 $(TOP_BUILD)/eco/eco.log; exit 1)
+	@grep -E "^eco.tcl:" $(TOP_BUILD)/eco/eco.log
+	mv $@.new $@
+
+# FINAL
+# The final report with extraction, the final DEF and netlist, and the GDS with the walker's own merged in. Without the walker's GDS, as
+# with a placed walker, the walker cell stays empty. Sign-off also times the
+# typical corner, so its walker view is brought up to date here.
+top-final: $(TOP_BUILD)/final.def signoff/sukhona_fc_bumps.toml $(WALKER_TYPICAL_LIB)
+
+top_final_gds = $(if $(WALKER_GDS),ADDITIONAL_GDS=$(abspath $(WALKER_GDS)),GDS_ALLOW_EMPTY="fakeram.*|walker")
+
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/eco.def $(WALKER_SOURCE) FORCE
+	$(call top_stamp,$(TOP_BUILD)/eco.def $(WALKER_GDS) flow/sukhona_fc/final.mk)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/final
+	$(top_orfs) FLOW_VARIANT=eco $(top_final_gds) do-5_3_fillcell do-5_route do-5_route.sdc \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_ECO_RESULTS)/6_final.def $@
+
+# SUPPLY SOURCES
+# Sign-off feeds the grid at the bumps. Their list is generated from the bump
+# map and committed beside the sign-off configuration.
+signoff/sukhona_fc_bumps.toml: $(TOP_BUILD)/floorplan.def flow/sukhona_fc/bump_sources.py
+	python3 flow/sukhona_fc/bump_sources.py $(TOP_BUILD)/floorplan/bumps.csv $@
 
 # FLOORPLAN AND SCAN TARGETS
 top-check: $(TOP_BUILD)/placed.def

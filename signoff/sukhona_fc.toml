@@ -1,4 +1,4 @@
-include = "signoff/sukhona_fc.limits.toml"
+include = ["signoff/sukhona_fc.limits.toml", "signoff/sukhona_fc_bumps.toml"]
 design = "designs/sukhona_fc.json"
 
 [[macro]]
@@ -11,7 +11,8 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [files]
 synth = "build/sukhona_fc/synth/sukhona_fc.v"
-def = "build/sukhona_fc/placed.def"
+def = "build/sukhona_fc/final.def"
+gds = "build/sukhona_fc/final.gds"
 
 [[mode]]
 name = "func"
@@ -30,6 +31,7 @@ reason = "scan flops are swapped in after the floorplan and the top's segments a
 [[macro]]
 name = "walker"
 lef = "build/sukhona_fc/walker/walker.lef"
+gds = "build/walker/final.gds"
 lib = { slow = "build/sukhona_fc/walker/walker_slow.lib", typical = "build/sukhona_fc/walker/walker_typical.lib", fast = "build/sukhona_fc/walker/walker_fast.lib" }
 
 # Directed tests that the protocol models' findings call for.

@@ -49,3 +49,10 @@ export SCAN_CHAINS = 12
 # Signals stay on M1 to M7, and M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# LATER STAGES
+# The clock tree, routing and the final stage keep their settings in files
+# of their own, so that a change there restarts the flow at that stage.
+include $(TOP_FLOW)/clock_tree.mk
+include $(TOP_FLOW)/routing.mk
+include $(TOP_FLOW)/final.mk
