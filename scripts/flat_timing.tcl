@@ -146,7 +146,21 @@ foreach walker $walkers {
 }
 
 # VERDICT
-set missed [lmap {check slack} [list setup $setup hold $hold] { if {$slack >= 0} continue; set check }]
+# The port budgets count from the mean clock arrival over every register in
+# the session, the walkers' too, which is not the top's own reference, so
+# paths from and to the top's ports are judged by each level's own sign-off
+# run. Here the paths between registers are judged, those across the walker
+# boundary and those inside each walker copy among them.
+set between {}
+foreach {check side} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $side -from [all_registers] -to [all_registers] \
+    -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { error "flat_timing.tcl: no $check path between registers" }
+  dict set between $check [get_property [lindex $paths 0] slack]
+}
+puts [format "flat %s %s between registers: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner \
+  [dict get $between setup] [dict get $between hold]]
+set missed [lmap {check slack} $between { if {$slack >= 0} continue; set check }]
 if {[llength $missed]} {
   puts "flat_timing.tcl: $mode $corner misses [join $missed { and }]"
   exit 1

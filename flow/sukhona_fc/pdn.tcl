@@ -7,7 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and the M5 and M6 straps of the standard cells follow the walker's
 # grid in the spine and the channels. M7 crosses everything, the walkers too,
-# and M8 and M9 form the mesh under the bumps. The M9 straps are the supply
+# at one strap of each net every 5.4 um, because at twice that pitch each
+# walker's current reached its pins over too few M7 straps and the top read
+# 1.84% of drop (run t-signoff-1). M8 and M9 form the mesh under the bumps. The M9 straps are the supply
 # pins, and each bump sits on a strap of its own rail.
 source $::env(GRID_TCL)
 lassign $bump_origin bump_x bump_y
@@ -18,7 +20,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {5.4 - 0.544}] -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {2.7 - 0.544}] -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset [expr {fmod($bump_y, $mesh_pitch)}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
