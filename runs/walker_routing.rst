@@ -77,10 +77,12 @@ straps now lies over every SRAM between the core's.
 Power grid
 ----------
 
-The first try at more M5 over the SRAMs (w-ir-1) put a second set of straps
-in the SRAMs' macro grid. A macro grid with straps of its own cuts the
-core's straps at its halo, and the first row above the node band lost the
-straps under its lower rail, which was then fed over 55 um of M2:
+The first tries at more M5 over the SRAMs put straps of their own into the
+SRAMs' macro grid: a second set halfway between the core's (w-signoff-2,
+1.04% on VDD) and then the whole set at 2.7 um (w-ir-1). A macro grid with
+straps of its own cuts the core's straps at its halo, and the first row
+above the node band lost the straps under its lower rail, which was then
+fed over 55 um of M2:
 
 ::
 
@@ -89,7 +91,12 @@ straps under its lower rail, which was then fed over 55 um of M2:
 
 The macro grid now carries the straps at 2.7 um for each net, and the core's
 straps stop 2 um from the SRAMs' pin edges only, running to the north and
-south edges. w-signoff-3 then passed ir on both rails.
+south edges. The next run (w-ir-2) passed ir on both rails, 0.36% at
+w-signoff-4.
+
+w-signoff-2 also failed structure on two constant outputs, ``resp_data``
+bits 43 and 42, which the walker port note specifies as zero. They are
+listed under ``[[allow]]`` with that reason.
 
 ECO stage
 ---------

@@ -42,7 +42,11 @@ foreach region [$block getRegions] {
 # The port buffers came after the regions and were pushed out of them into
 # the channel under the walkers, so that the rx wires ran sideways into the
 # corner of the spine. Each one goes back under its pin, and the placer
-# legalizes them with the rest after the tree.
+# legalizes them with the rest after the tree. They take the second to the
+# fourth row in turn and keep out of the bottom row, whose lower rail lies on
+# the die edge where no strap reaches it: input buffers there read 2% of
+# drop on VSS (run t-ir-2).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -50,7 +54,8 @@ foreach port [$block getBTerms] {
   set buffer [[lindex [$net getITerms] 0] getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} continue
   set pin [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [expr {([$pin xMin] + [$pin xMax] - [[$buffer getMaster] getWidth]) / 2}] 0
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax] - [[$buffer getMaster] getWidth]) / 2}] \
+    [expr {(1 + $moved % 3) * $row_height}]
   incr moved
 }
 puts "cts.tcl: $moved port buffers placed under their pins"
