@@ -305,8 +305,9 @@ joined to their M6 pins, and an M8 and M9 mesh fed by VDD and VSS bumps on a
 40 um pitch for each rail, which the integration notes state as the package
 assumption. The drops of the two levels add, so the 2% limit is shared out:
 0.5% to the walker and 1.5% to the top. For the top's IR analysis each
-walker draws its own sign-off power, SRAM figures included, spread over its
-supply pins, so the top's grid carries the whole block's current.
+walker draws its own sign-off power, SRAM figures included, so the top's
+grid carries the whole block's current, and the project's own check holds
+the sum of both levels' drops to 2% on each rail.
 
 Budgets
 -------
@@ -378,3 +379,13 @@ Verification
   document. Its runs are the sustained workload, the idle latency, rebuild
   under traffic, configuration and read-back, back-pressure, resets and
   errors.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 62adaaa, after the first whole sign-off runs of
+both levels on routed layouts. The last changes before the freeze were
+``CONTEXTS`` set to 12, from the first synthesis, and the RTL's own checks
+armed at the first reset, which the walker's first gate simulation from
+random starts called for. Both are recorded in ``runs/``. From here on an RTL change needs a reason from a
+report, a review or a failing test, recorded in ``runs/`` with the change.

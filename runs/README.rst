@@ -1,11 +1,13 @@
 Runs
 ====
 
-One row for each run that was read. Timing is slow corner, func mode,
-ideal clocks and wires estimated from placement, with typical-only SRAM
-views, so every figure here is an estimate. Nothing is routed yet, so
-overflow and DRC counts are not measured. Area is the standard-cell and
-macro area that the flow reports at the end of the stage.
+One row for each run that was read. Until t-place-3 timing is slow corner,
+func mode, ideal clocks and wires estimated from placement. From the clock
+tree on, timing is the worst over the modes at SS (setup) and FF (hold), in
+the flow's own sessions or, for the sign-off rows, in the sign-off run. All
+timing rests on typical-only SRAM views, so every figure here is an
+estimate. Area is the standard-cell and macro area that the flow or the
+sign-off run reports.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +111,160 @@ macro area that the flow reports at the end of the stage.
      - not routed
      - 201,531
      - 15,962
+   * - w-cts-1
+     - walker
+     - f7fb7ed
+     - clock tree, SRAMs tapped off the tree
+     - -48.0
+     - not kept
+     - -9.0 (SS)
+     - not routed
+     - not routed
+     -
+     -
+   * - w-cts-4
+     - walker
+     - f7fb7ed
+     - clock tree, SRAM hub tree, 850 ps budgets
+     - -3.3
+     - -98.4
+     - -6.0
+     - not routed
+     - not routed
+     -
+     -
+   * - w-grt-1
+     - walker
+     - f7fb7ed
+     - global route, 25% reserve
+     - -4.9
+     - -9.6
+     - -11.2
+     - 209 tracks
+     -
+     -
+     -
+   * - w-grt-2
+     - walker
+     - f7fb7ed
+     - global route, reserve on M2 only
+     - -2.4
+     - -11.1
+     - -10.0
+     - 0
+     -
+     -
+     -
+   * - w-route-1
+     - walker
+     - 23e2b91
+     - detailed route, abutted rule SRAMs
+     -
+     -
+     -
+     - 0
+     - 10
+     -
+     -
+   * - w-route-2
+     - walker
+     - 23e2b91
+     - detailed route, stopped (BUFx4 root)
+     -
+     -
+     -
+     -
+     - 735 at pass 8
+     -
+     -
+   * - w-signoff-1
+     - walker
+     - 23e2b91
+     - whole sign-off, FAIL
+     - -1.2
+     - -31.3
+     - -5.2 (TT)
+     - 0
+     - 0
+     -
+     -
+   * - w-signoff-2
+     - walker
+     - after 23e2b91
+     - whole sign-off, FAIL (structure, ir, slack)
+     - -5.3
+     - -115.3
+     - -0.1
+     - 0
+     - 0
+     - 17,976
+     - 12,091
+   * - w-ir-1
+     - walker
+     - after 23e2b91
+     - power, ir and slack, FAIL (ir 1.15%)
+     - +1.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     -
+     -
+   * - w-signoff-3
+     - walker
+     - after 62adaaa
+     - whole sign-off, FAIL (hold FF)
+     -
+     -
+     - -1.6
+     - 0
+     - 0
+     -
+     -
+   * - w-signoff-4
+     - walker
+     - 8b64d70
+     - whole sign-off, PASS
+     - +0.3
+     - 0
+     - +4.9
+     - 3 edges on M2
+     - 0
+     - 17,978
+     - 12,091
+   * - t-signoff-1
+     - top
+     - before 84ce037
+     - whole sign-off, FAIL (ir 2.16%, 2.37%)
+     - +234.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 202,265
+     - 15,851
+   * - t-ir-2
+     - top
+     - 9557b8a
+     - power and ir, FAIL (VSS 1.99%)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - t-ir-3
+     - top
+     - b915b09
+     - power and ir, PASS (1.45%)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
 
 The top's cell counts include its six walker instances. Records:
 
@@ -116,3 +272,8 @@ The top's cell counts include its six walker instances. Records:
 - ``contexts_12.rst``: w-synth-1 to w-place-3
 - ``walker_port_registers.rst``: t-place-2 to t-place-3
 - ``mutants.rst``: the mutant runs and the tests they led to
+- ``coverage.rst``: line and branch coverage at both levels
+- ``walker_clock_tree.rst``: w-cts-1 to w-cts-4 and the tree's options
+- ``walker_routing.rst``: w-grt-1 to w-signoff-4, with the power grid and
+  the ECO stage
+- ``top_routing.rst``: the top's tree, routing, t-signoff-1 and the IR runs

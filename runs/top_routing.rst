@@ -78,3 +78,48 @@ The largest currents ran in the M8 straps at the spine's edges, carrying
 the walkers' current in from the bumps over the spine. The top's M7 straps
 over the walkers stood at 10.8 um for each net, so a walker reached its M6
 pins over 18 straps of each net. They now stand at 5.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - VDD drop
+     - VSS drop
+     - Worst point
+   * - t-signoff-1
+     - one feed point a bump, M7 at 10.8 um
+     - 2.16%
+     - 2.37%
+     - walker supply terminals
+   * - same layout
+     - each bump fed over its pad
+     - 1.84%
+     - 1.95%
+     - walker supply terminals
+   * - t-ir-2
+     - M7 at 5.4 um for each net
+     - under 1.5%
+     - 1.99%
+     - rx input buffers in the bottom row
+   * - t-ir-3
+     - port buffers kept out of the bottom row
+     - 1.45% (worst rail)
+     -
+     - passes
+
+With the walkers' drop under control, t-ir-2 showed 73 cells over the limit,
+all in the bottom row between x = 200 and 230 um, under the rx pins:
+
+::
+
+  fail drop/VSS: 1.9895 % (at most 1.5), 12.5 mV at input97 (214.299, 0)
+
+The bottom row's lower rail (VSS) lies on the die edge. The M5 straps end
+at their last via, at y = 0.247 um (VDD) and 0.369 um (VSS), so no strap
+reaches that rail, which is fed along M1 and M2 from far away. The clock
+tree stage had put the port buffers at y = 0 under their pins. They now take
+the second to fourth rows in turn, and 11 cells are left in the bottom row
+under the spine (four hold buffers, four input and three output buffers).
+The walker's bottom row has the same rail, with few cells and no port
+buffers in it, and its drop passed.
