@@ -315,6 +315,10 @@ net), because each SRAM draws its full read power at its centre and the
 core's density alone left 0.52% of drop there. The core's straps stop 2 um
 from the SRAMs' pin edges only, and run to their north and south edges, so
 that the first row beside an SRAM has both of its rails on the straps.
+The M6 straps are the walker's supply pins. The grid tool also makes pins of
+the rail ends on M1 and M2 at the west and east edges and of the SRAM
+straps' ends on M5 at the north and south edges, which the top does not
+use.
 
 The kit's rules need a set via cut pitch only between M6 and M7 and between
 M8 and M9, which the top builds. The walker's own vias use the default

@@ -102,7 +102,17 @@ class Def:
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", entry)
             use = re.search(r"\+ USE (\S+)", entry)
             direction = re.search(r"\+ DIRECTION (\S+)", entry)
+            shapes = []
+            for port in entry.split("+ PORT")[1:]:
+                origin = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", port)
+                if not origin:
+                    continue
+                for shape in re.finditer(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                    x = (int(origin.group(1)) + (int(shape.group(2)) + int(shape.group(4))) / 2) / self.scale
+                    y = (int(origin.group(2)) + (int(shape.group(3)) + int(shape.group(5))) / 2) / self.scale
+                    shapes.append((shape.group(1), x, y))
             self.pins[name] = {
+                "shapes": shapes,
                 "layer": layer.group(1) if layer else None,
                 "at": (int(place.group(2)) / self.scale, int(place.group(3)) / self.scale) if place else None,
                 "use": use.group(1) if use else "SIGNAL",
@@ -247,9 +257,22 @@ def check_pins(checks, layout):
         if want[2] != got[2]:
             problems.append(f"{got[2]} stands where {want[2]} belongs, south to north")
             break
+    # The M6 straps are the supply pins. The grid tool also makes pins of the
+    # rail ends on M1 and M2 at the west and east edges, and of the SRAM
+    # straps' ends on M5 at the south and north edges.
+    west, south, east, north = layout.die
+    edge = 0.1
     for name, pin in layout.pins.items():
-        if pin["use"] in ("POWER", "GROUND") and pin["layer"] != SUPPLY_PIN_LAYER:
-            problems.append(f"supply pin {name} is on {pin['layer']}, not {SUPPLY_PIN_LAYER}")
+        if pin["use"] not in ("POWER", "GROUND"):
+            continue
+        if not any(layer == SUPPLY_PIN_LAYER for layer, _, _ in pin["shapes"]):
+            problems.append(f"supply pin {name} has no shape on {SUPPLY_PIN_LAYER}")
+        for layer, x, y in pin["shapes"]:
+            rail_end = layer in ("M1", "M2") and min(abs(x - west), abs(x - east)) < edge
+            strap_end = layer == "M5" and min(abs(y - south), abs(y - north)) < edge
+            if layer != SUPPLY_PIN_LAYER and not rail_end and not strap_end:
+                problems.append(f"supply pin {name} has a shape on {layer} at ({x:.3f}, {y:.3f})")
+                break
     checks.verdict("pin sides and order", problems, f" ({len(order)} signal pins)")
 
 
