@@ -135,7 +135,10 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
        with the top's own cells alone and the 1.5% limit would pass at a
        tenth of the real current.
      - serious
-     - Each walker draws its own sign-off power, SRAM figures included,
-       spread over its supply pins. A check of the project's own fails the
-       top's run when the analysed total is below the sum of the parts.
-     - not built yet: the top's first whole sign-off run
+     - Each walker draws its own sign-off power, SRAM figures included. A
+       check of the project's own fails when the top's analysed total is
+       below the sum of the parts, or when the two levels' drops add to more
+       than 2% on a rail.
+     - ``make ir-total`` on runs w-signoff-4 and t-signoff-2 (623.03 mW
+       analysed against 8.52 mW of the top's logic and six walkers of
+       102.42 mW; 1.78% on the worst rail)
