@@ -266,7 +266,7 @@ clock wires are estimated on M5.
 
 Each walker has its own tree, and its port registers are clocked its
 insertion delay after its clock pin, as the walker's flow measures it
-(305.0 ps slow, 196.6 ps fast at the last run). The walker pins are kept off
+(295.6 ps slow, 195.9 ps fast, run w-eco-2). The walker pins are kept off
 the tree builder, so that they do not end up on a macro tree of their own.
 After the tree each pin gets a BUFx16f beside it, fed from the trunk of its
 row. We then bring every register of the top to one latency, and every
@@ -274,11 +274,11 @@ walker pin to that latency less the insertion delay:
 
 - The common latency is the later of the rows' own latency and of what the
   farthest walker needs. A row 3 pin cannot be clocked before 213 ps at the
-  slow corner, so with its insertion delay the top waits until about 524 ps.
+  slow corner, so with its insertion delay the top waits until about 508 ps.
 - A delay line of BUFx4 buffers ahead of each tap and each walker driver
   brings it to that latency, within half a buffer (about 12 ps) at the slow
-  corner. At the last run the taps took 14 and 10 buffers, the walkers of
-  rows 1, 2 and 3 took 6, 3 and 0.
+  corner. At run t-signoff-2 the taps took 13 and 10 buffers, the walkers
+  of rows 1, 2 and 3 took 6, 3 and 0.
 
 The long latency costs little. Paths inside the top diverge only below the
 taps, and the walker paths, which diverge at the trunk, have the 820 ps
@@ -308,21 +308,21 @@ setup and hold (5 ps margin) are repaired at both corners.
      - Slow
      - Fast
    * - mean latency of the top's registers
-     - 524.9 ps
-     - 309.4 ps
+     - 507.6 ps
+     - 300.0 ps
    * - spread of the registers' arrivals
-     - 21.4 ps
-     - 7.1 ps
+     - 4.6 ps
+     - 16.9 ps
    * - walker port registers against that mean
-     - -7.8 to -1.4 ps
-     - +11.7 to +26.3 ps
+     - -0.8 to +8.5 ps
+     - +18.0 to +35.5 ps
    * - worst slew into a walker request pin
-     - 144.4 ps
+     - 136.5 ps
      -
 
 The walker offsets move between the corners, because the walker's tree slows
 down less than the top's from fast to slow. The figures are the flow's, on
-wires estimated from placement.
+wires estimated from placement, at run t-signoff-2's layout.
 
 Routing
 -------
