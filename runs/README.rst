@@ -265,6 +265,28 @@ sign-off run reports.
      - 0
      -
      -
+   * - t-signoff-2
+     - top
+     - b915b09
+     - whole sign-off, PASS
+     - +187.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 202,267
+     - 15,851
+   * - s-1
+     - both
+     - cdedf5e
+     - make signoff from a clean checkout, PASS at both levels and every own check
+     - walker +0.3, top +187.1
+     - 0
+     - walker +4.9, top +9.0
+     - 0
+     - 0
+     -
+     - 88,397
 
 The top's cell counts include its six walker instances. Records:
 
@@ -277,3 +299,5 @@ The top's cell counts include its six walker instances. Records:
 - ``walker_routing.rst``: w-grt-1 to w-signoff-4, with the power grid and
   the ECO stage
 - ``top_routing.rst``: the top's tree, routing, t-signoff-1 and the IR runs
+- ``signoff_reports.rst``: excerpts of w-signoff-4 and t-signoff-2, and the
+  end-to-end run s-1

@@ -109,3 +109,39 @@ Notes of the top's run that bear on what is claimed:
 
 The paths inside the walkers are timed flat by ``make flat-timing``
 (``scripts/flat_timing.tcl``).
+
+End-to-end run s-1
+------------------
+
+``make signoff`` from a clean checkout of commit cdedf5e, with an empty
+build folder and eight threads, took 42 minutes. Both final DEFs came out
+byte for byte the same as those of w-signoff-4 and t-signoff-2, and so did
+every sign-off figure. Its summary:
+
+::
+
+  SIGN-OFF SUMMARY
+  walker-final       pass
+  top-final          pass
+  walker-signoff     pass SIGNOFF PASS
+  top-signoff        pass SIGNOFF PASS
+  walker-scan-shift  pass
+  top-scan-shift     pass
+  top-four-state     pass
+  flat-timing        pass
+  ir-total           pass
+  targets            pass
+
+From the own checks of that run:
+
+::
+
+  flat func FF between registers: setup WNS 433.7 ps, hold WNS 9.0 ps
+  flat func SS between registers: setup WNS 38.3 ps, hold WNS 26.8 ps
+  VDD: walker 0.327% (2.06 mV at _17976_) + top 1.452% (9.15 mV at u_walker2) = 1.779%, limit 2%: pass
+  VSS: walker 0.359% (2.26 mV at sram_clock_tap_9) + top 1.413% (8.90 mV at u_walker0) = 1.772%, limit 2%: pass
+  block (6 x walker + 1 x sukhona_fc): 9397 SLVT of 129595 cells, 7.3% (limit 32%)
+
+The SDCs set no limit on clock slew, so no own clock-pin slew check runs;
+the sign-off run's own clock check measured 30.2 ps (walker) and 24.1 ps
+(top) at the typical corner against 60 ps.
