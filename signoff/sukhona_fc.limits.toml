@@ -52,3 +52,7 @@ max = 43
 figure = "bench_node_loop_cycles"
 min = 4
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 254000

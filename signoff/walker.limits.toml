@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.030]
 figure = "bench_node_loop_cycles"
 min = 4
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+min = 32500
+max = 33900
