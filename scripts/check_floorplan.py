@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -20,6 +21,8 @@ SCAN_PORTS = ("scan_en", "scan_in", "scan_out")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 WIRE = re.compile(r"(?:ROUTED|FIXED|COVER|SHIELD|NEW) (M\d+)")
 PIN_REACH = 0.5
+RAIL_VIA = re.compile(r"\( (-?\d+) (-?\d+) \) VIA45\w*")
+STRAP_PITCH = 5.4
 
 # TOP LEVEL
 ASPECT = 0.8
@@ -127,9 +130,12 @@ class Def:
             self.nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
             self.signal_layers |= set(re.findall(WIRE, entry))
         self.special_layers = {}
+        self.rail_vias = defaultdict(list)
         for entry in self.section(text, "SPECIALNETS"):
             use = re.search(r"\+ USE (\S+)", entry)
             self.special_layers[unescape(entry.split()[1])] = (use.group(1) if use else "SIGNAL", set(re.findall(WIRE, entry)))
+            for x, y in re.findall(RAIL_VIA, entry):
+                self.rail_vias[int(y) / self.scale].append(int(x) / self.scale)
 
     @staticmethod
     def section(text, name):
@@ -413,6 +419,35 @@ def check_taps(checks, floorplan, lef):
     checks.verdict("a tap in every row segment", problems, f" ({len(floorplan.rows)} segments)")
 
 
+# A rail is fed where a via stack from its M2 rail reaches an M5 strap. The
+# straps stand 5.4 um apart for each net, so every cell must find such a
+# stack on both of its rails within that distance. Near the die edge and the
+# pins the straps can stop short of the outermost rail.
+def check_rails(checks, layout, lef):
+    if not layout.rail_vias:
+        checks.verdict("rails fed by the straps", ["the layout has no via stack from a rail to an M5 strap"])
+        return
+    fed = {round(y, 3): sorted(xs) for y, xs in layout.rail_vias.items()}
+    problems = []
+    cells = 0
+    for name, (master, location) in sorted(layout.components.items()):
+        if not location or master not in lef or lef[master]["class"].startswith("BLOCK"):
+            continue
+        cells += 1
+        x, y, orientation = location
+        x1 = x + lef[master]["width"]
+        for rail in (round(y, 3), round(y + lef[master]["height"], 3)):
+            vias = fed.get(rail, [])
+            index = bisect.bisect_left(vias, x)
+            nearest = min([abs(vias[i] - x) for i in (index - 1,) if i >= 0] +
+                          [max(vias[i] - x1, 0.0) for i in (index,) if i < len(vias)] + [float("inf")])
+            if nearest > STRAP_PITCH:
+                problems.append(f"{name} ({master}) at ({x:.2f}, {y:.2f}): the rail at y {rail:.3f} has no"
+                                f" strap within {STRAP_PITCH} um")
+                break
+    checks.verdict("rails fed by the straps", problems, f" ({cells} cells)")
+
+
 def check_walkers(checks, layout, lef, halo):
     walkers = macros_of(layout, lef)
     middle = (layout.die[0] + layout.die[2]) / 2
@@ -622,6 +657,7 @@ def check_walker(checks, settings, lef, floorplan, placed):
     check_port_registers(checks, placed, float(settings["PORT_REGISTER_BAND"]))
     check_layers(checks, settings)
     check_taps(checks, floorplan, lef)
+    check_rails(checks, placed, lef)
 
 
 def check_top(checks, settings, lef, floorplan, placed):
@@ -636,6 +672,7 @@ def check_top(checks, settings, lef, floorplan, placed):
     check_top_layers(checks, settings, placed)
     check_top_chains(checks, placed, lef, int(settings["SCAN_CHAINS"]))
     check_taps(checks, floorplan, lef)
+    check_rails(checks, placed, lef)
 
 
 def main():

@@ -42,10 +42,8 @@ foreach region [$block getRegions] {
 # The port buffers came after the regions and were pushed out of them into
 # the channel under the walkers, so that the rx wires ran sideways into the
 # corner of the spine. Each one goes back under its pin, and the placer
-# legalizes them with the rest after the tree. They take the second to the
-# fourth row in turn and keep out of the bottom row, whose lower rail lies on
-# the die edge where no strap reaches it: input buffers there read 2% of
-# drop on VSS (run t-ir-2).
+# legalizes them with the rest after the tree. They take the first three
+# rows in turn, which begin one row height above the die edge.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0
 foreach port [$block getBTerms] {

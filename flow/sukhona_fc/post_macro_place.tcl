@@ -27,3 +27,18 @@ foreach inst [$block getInsts] {
   incr southern
 }
 puts "post_macro_place.tcl: [llength $spine_cells] cells in spine_stage, $southern in south_logic"
+
+# BOTTOM ROW
+# The lower rail of the first row lies on the die edge, and under the pins
+# the M5 straps stop short of it, so that rail would be fed along M1 and M2
+# from far away. The row is removed before the taps go in, and no cell is
+# placed there.
+set die_bottom [[$block getDieArea] yMin]
+set removed 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $die_bottom} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "post_macro_place.tcl: $removed row(s) on the die edge removed"
