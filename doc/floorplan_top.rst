@@ -328,7 +328,7 @@ Routing
 -------
 
 Signals use M2 to M7 and clocks M4 to M7. Global routing keeps the flow's
-repair on its own estimates. ``global_route.tcl`` then stops the flow
+repair on its own estimates. ``route_gate.tcl`` then stops the flow
 before detailed routing if any gcell is over its capacity, or if setup is
 worse than -20 ps or hold worse than -5 ps at either corner. ASAP7 has no
 antenna rules, so no antenna repair runs.

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. slack.tcl]
+source [file join [file dirname [info script]] slack.tcl]
 
 # OVERFLOW
 # An incremental pass with no edits writes the congestion report only where
@@ -13,7 +13,7 @@ if {[file exists $report]} {
   set overflow [regexp -all {violation type} [read $channel]]
   close $channel
 }
-puts "global_route.tcl: $overflow gcells over capacity"
+puts "route_gate.tcl: $overflow gcells over capacity"
 
 # TIMING
 # Detailed routing starts only where setup and hold on the global routes are
@@ -26,11 +26,11 @@ if {$overflow} { lappend missed "$overflow gcells over capacity" }
 foreach corner {slow fast} {
   foreach {check name} {max setup min hold} {
     set slack [worst_slack $corner $check]
-    puts [format "global_route.tcl: %s %s WNS %.1f ps, TNS %.1f ps (floor %s ps)" $corner $name $slack \
+    puts [format "route_gate.tcl: %s %s WNS %.1f ps, TNS %.1f ps (floor %s ps)" $corner $name $slack \
       [total_negative_slack $corner $check] [dict get $floors $check]]
     if {$slack < [dict get $floors $check]} { lappend missed "$corner $name" }
   }
 }
 if {[llength $missed]} {
-  error "global_route.tcl: no detailed routing from this global route: [join $missed {, }]"
+  error "route_gate.tcl: no detailed routing from this global route: [join $missed {, }]"
 }

@@ -162,20 +162,20 @@ $(TOP_BUILD)/cts.def: $(TOP_BUILD)/stamps/cts
 	@grep -E "^(cts|post_cts).tcl:" $(TOP_LOGS)/4_1_cts.log
 
 # ROUTING
-# global_route.tcl stops the flow after global routing where a gcell is over
+# route_gate.tcl stops the flow after global routing where a gcell is over
 # its capacity or timing is still far from met, so that detailed routing
 # starts only from a sound global route.
 top-route: $(TOP_BUILD)/routed.def
 
 $(TOP_BUILD)/stamps/global_route: $(TOP_BUILD)/cts.def FORCE
-	$(call top_stamp,$(TOP_BUILD)/cts.def flow/sukhona_fc/routing.mk flow/sukhona_fc/global_route.tcl \
+	$(call top_stamp,$(TOP_BUILD)/cts.def flow/sukhona_fc/routing.mk flow/route_gate.tcl \
 		flow/slack.tcl)
 
 $(TOP_BUILD)/global_route.def: $(TOP_BUILD)/stamps/global_route
 	$(top_orfs) do-5_1_grt
 	STAGE=5_1_grt $(top_layout) flow/save_def.tcl
 	cp $(TOP_RESULTS)/5_1_grt.def $@
-	@grep -E "^global_route.tcl:" $(TOP_LOGS)/5_1_grt.log
+	@grep -E "^route_gate.tcl:" $(TOP_LOGS)/5_1_grt.log
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/global_route.def FORCE
 	$(call top_stamp,$(TOP_BUILD)/global_route.def flow/sukhona_fc/routing.mk)

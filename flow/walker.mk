@@ -107,7 +107,8 @@ walker-global-route: $(WALKER_BUILD)/global_route.def
 walker-route: $(WALKER_BUILD)/routed.def
 
 $(WALKER_BUILD)/stamps/global_route: $(WALKER_BUILD)/cts.def FORCE
-	$(call content_stamp,$(WALKER_BUILD)/cts.def flow/walker/route.mk flow/walker/global_route.tcl)
+	$(call content_stamp,$(WALKER_BUILD)/cts.def flow/walker/route.mk flow/walker/global_route.tcl \
+		flow/route_gate.tcl flow/slack.tcl)
 
 $(WALKER_BUILD)/global_route.def: $(WALKER_BUILD)/stamps/global_route
 	$(walker_orfs) do-5_1_grt
@@ -140,7 +141,7 @@ $(WALKER_BUILD)/eco.def: $(WALKER_BUILD)/stamps/eco
 		ECO_DB=$(WALKER_ECO_RESULTS)/5_2_route.odb ECO_SDC=$(WALKER_ECO_RESULTS)/5_1_grt.sdc ECO_DEF=$@.new \
 		REPORTS=$(WALKER_BUILD)/eco FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_RESERVE="M2 0.25 M3-M6 0.0" \
-		LEVEL_SDC=constraints/walker_flow.sdc ECO_HOLD_MARGIN=8 \
+		LEVEL_SDC=constraints/walker_flow.sdc ECO_HOLD_MARGIN=12 \
 		$(LAYOUT) flow/eco.tcl > $(WALKER_BUILD)/eco/eco.log 2>&1 || (tail -20 $(WALKER_BUILD)/eco/eco.log; exit 1)
 	@grep -E "^eco.tcl:" $(WALKER_BUILD)/eco/eco.log
 	mv $@.new $@

@@ -14,7 +14,7 @@ SITE_WIDTH = 0.054
 PIN_GRID = 0.048  # M4 track pitch, the SRAM pins sit on it
 MACRO_HALO = 2.0
 SHORTEST_ROW = 14.0
-STACK_GAP = 0.96  # between the two SRAMs of a rule column, 20 pin tracks
+STACK_GAP = 1.92  # between the two SRAMs of a rule column, 40 pin tracks
 
 UTILISATION = 0.53
 SCAN_GROWTH = 1.35 / 1.08  # SDFHx1 over DFFHQNx1
