@@ -26,18 +26,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Request and response
-# The walker keeps 180 ps behind each pin for its port register and gives the
+# The walker keeps 280 ps behind each pin for its port register and gives the
 # rest of the cycle to the top's spine wiring.
 set requests [get_ports {rst_n req_*}]
-set_input_delay {*}$outside -max 820 $requests
+set_input_delay {*}$outside -max 720 $requests
 set_input_delay {*}$outside -min 20 $requests
 set responses [get_ports resp_*]
-set_output_delay {*}$outside -max 820 $responses
+set_output_delay {*}$outside -max 720 $responses
 set_output_delay {*}$outside -min 0 $responses
 
 # Scan
 # scan_en reaches every flop and SRAM enable through a buffer tree, which a
-# 180 ps share would put out of reach. It and the chain ends keep 350 ps, and
+# 280 ps share would put out of reach. It and the chain ends keep 350 ps, and
 # they are timed for real only in shift mode.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 350 $scan_inputs

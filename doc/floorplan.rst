@@ -188,27 +188,40 @@ With the port registers at the pins, the walker needs only the port buffer
 and the register on either side. In its slow-corner timing model a request
 pin needs 46 ps to the setup of its register (``BUFx4`` driver), and a
 response pin follows the clock by 77 ps into 10 fF. We give the walker
-180 ps on each side, and the top the rest of the cycle:
+280 ps on each side, and the top the rest of the cycle:
 
-- input delay 1000 - 180 = 820 ps,
-- output delay 820 ps in the same way.
+- input delay 1000 - 280 = 720 ps,
+- output delay 720 ps in the same way.
 
 The share is set by the request inputs once the tree is built, because
 their setup and hold must fit into one window. Between the maximum input
 delay and the minimum of 20 ps the window must hold the register's setup
 and hold (17 and 8 ps), both uncertainties (30 and 8 ps) and the 5% derate
-of the walker's tree of about 280 ps on each side of both checks (about
-28 ps a check). Those come to about 118 ps. The first share of 100 ps left
-a window of 110 ps, and the walker's first clock tree run (w-cts-1) missed
-setup by 17 ps at the request and response pins while hold repair was still
-short by 11 ps. A share of 150 ps still missed by up to 5 ps at the first
-whole sign-off run (w-signoff-1, hold at TT and setup at SS on ``req_data``),
-and 160 ps missed setup by 5 ps (w-signoff-2). The reference register of
-the budget is the one nearest the mean arrival, and most registers are
-context registers behind clock gates, which the timer puts about 25 ps
-after the ungated port registers at SS. A share of 180 ps covers that skew
-at both corners. The top can spare it: its routed timing against the
-walker's model had 125 ps of setup slack (t-route runs).
+of the walker's tree of about 300 ps on each side of both checks (about
+30 ps a check). The reference register of the budget is the one nearest the
+mean arrival, and most registers are context registers behind clock gates,
+which the timer puts about 50 ps after the ungated port registers at SS, so
+the port registers capture early. Hold at the fast corner then needs hold
+buffers at every request input, about 80 ps of them at SS, and these come
+out of the setup side of the same window.
+
+Shares of 100 to 160 ps missed one side or the other (runs w-cts-1,
+w-signoff-1 and w-signoff-2). A share of 180 ps passed at w-signoff-4, but
+with 0.3 ps of setup at the request pins, while the top kept 187 ps of
+setup against the walker's model (t-signoff-2) and the flat crossing from
+the dispatch register to the walker's request registers kept 243 ps (run
+s-1, flat timing at SS). The top's wiring to a request pin therefore uses
+about 820 - 243 = 577 ps of its budget. We move 100 ps to the walker, which
+leaves the top about 140 ps of its 720 ps and the walker about 100 ps at
+its request pins at SS. The walker's hold margin at the flow's last repair
+rises from 8 to 12 ps, because hold inside a block reads 4 to 6 ps worse in
+flat timing than alone, and the extra hold buffers come out of the new
+share.
+
+The minimum input delay stays at 20 ps. Flat timing at FF read 28 ps of
+hold from the top's spine registers into the walker request registers
+(run s-1), so the top delivers its data at least that much later than the
+walker's own check assumes, and the walker keeps that as margin.
 
 The top's placed timing (SS, ideal clocks, wires from placement) was first
 fitted to shares of 870 ps. Inputs come from the top's dispatch register for
@@ -241,12 +254,14 @@ Two ``BUFx4`` stages of 100 um each take about 230 ps at SS, 0.63 V,
 the shared request bus to four walkers and the spine register, and its
 repair stops once a path meets. The model's setup grows with the input
 slew, to about 80 ps at the end of its table (320 ps), which is still within
-the walker's 180 ps.
+the walker's 280 ps.
 
 ``scan_en`` reaches every flop's SE and the SRAM enables through a buffer
-tree, which the flow's constraints time at the functional clock. A 180 ps
+tree, which the flow's constraints time at the functional clock. A 280 ps
 share is out of its reach and would stop the repair, so ``scan_en`` and the
-scan chain ends keep 350 ps. They are timed for real only in shift mode.
+scan chain ends keep 350 ps. They are timed for real only in shift mode,
+where ``scan_en`` is no longer held by case analysis, so that its tree to
+every SE pin, clock gate and SRAM enable is timed at the shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -255,10 +270,10 @@ scan chain ends keep 350 ps. They are timed for real only in shift mode.
      - Delay, min and max (ps)
      - Driver and load
    * - ``rst_n``, ``req_*``
-     - 20 and 820
+     - 20 and 720
      - ``BUFx4_ASAP7_75t_L``
    * - ``resp_*``
-     - 0 and 820
+     - 0 and 720
      - 10 fF
    * - ``scan_en``, ``scan_in``
      - 20 and 350

@@ -39,16 +39,16 @@ output_ns = [0.0, 0.350]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# The walker keeps 180 ps behind each request and response pin, so the top's
+# The walker keeps 280 ps behind each request and response pin, so the top's
 # wiring has the rest of the cycle (the floorplan note derives it).
 [[timing.port]]
 name = "req_*"
-input_ns = [0.020, 0.820]
+input_ns = [0.020, 0.720]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = "resp_*"
-output_ns = [0.0, 0.820]
+output_ns = [0.0, 0.720]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
