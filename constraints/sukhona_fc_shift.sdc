@@ -1,7 +1,8 @@
 set clock_period 10000
 
-# Shift mode holds scan_en high, so every scan flop takes SI and the walkers
-# hold their SRAMs disabled.
-set_case_analysis 1 [get_ports scan_en]
-
+# scan_en is left free in shift mode, so that its tree to every SE pin, clock
+# gate, SRAM enable and walker pin is timed at the shift clock under the
+# input budget of 40% of the period. That covers the switch from shift to
+# capture and back, which scan_en makes with a whole shift cycle to settle.
+# The functional paths are timed here too, at 10 ns.
 source constraints/sukhona_fc.sdc
