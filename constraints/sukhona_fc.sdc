@@ -20,6 +20,12 @@ set_load 5 $outputs
 source /opt/signoff/sdc.tcl
 set inputs [all_inputs -no_clocks]
 set outside [at_mean_arrival clk]
+
+# A flat session of both levels names the register that the top's own run
+# chose, because there the walkers' registers would move the mean.
+if {[info exists port_reference]} {
+  set outside [list -clock clk -reference_pin [get_pins $port_reference]]
+}
 set_input_delay {*}$outside -max [expr {0.40 * $clock_period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.45 * $clock_period}] $outputs

@@ -19,7 +19,7 @@ flat-timing:
 			LIBS="$$([ $$corner = SS ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
 			TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v WALKER_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
 			TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef WALKER_SPEF=$(WALKER_SIGNOFF)/parasitics/$$corner.spef \
-			TOP_REPORT=$(TOP_SIGNOFF)/report.json REPORTS=$(FLAT_TIMING) \
+			TOP_REPORT=$(TOP_SIGNOFF)/report.json TOP_TIMING=$(TOP_SIGNOFF)/timing REPORTS=$(FLAT_TIMING) \
 			$(LAYOUT) scripts/flat_timing.tcl > $$log 2>&1; result=$$?; \
 		grep -E "^(flat|crossing|clock) " $$log; \
 		if [ $$result != 0 ]; then grep -E "^(Error|flat_timing.tcl:)" $$log || tail -5 $$log; status=1; fi; \

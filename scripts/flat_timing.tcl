@@ -2,8 +2,9 @@ set mode $::env(MODE)
 set corner $::env(CORNER_NAME)
 set reports $::env(REPORTS)
 set name $mode.$corner
+set effective $::env(TOP_TIMING)/$mode/$corner/effective.sdc
 foreach file [list $::env(TOP_NETLIST) $::env(WALKER_NETLIST) $::env(TOP_SPEF) $::env(WALKER_SPEF) \
-    $::env(TOP_REPORT) $::env(SDC)] {
+    $::env(TOP_REPORT) $::env(SDC) $effective] {
   if {![file exists $file]} { error "flat_timing.tcl: no file $file" }
 }
 
@@ -41,6 +42,20 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 if {$unannotated || $partial} {
   error "flat_timing.tcl: $unannotated drivers without parasitics and $partial with only some"
 }
+
+# PORT REFERENCE
+# The top's ports count from the register that the top's own sign-off run
+# took as nearest its mean clock arrival. Over the flat session the walkers'
+# registers would move that mean.
+set channel [open $effective]
+set constraints [read $channel]
+close $channel
+set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $constraints]]
+if {[llength $references] != 1} {
+  error "flat_timing.tcl: [llength $references] reference registers in $effective, not one"
+}
+regexp {\{([^\}]+)\}} [lindex $references 0] -> ::port_reference
+puts "flat $mode $corner: ports count from $::port_reference, as in the top's own run"
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -146,11 +161,8 @@ foreach walker $walkers {
 }
 
 # VERDICT
-# The port budgets count from the mean clock arrival over every register in
-# the session, the walkers' too, which is not the top's own reference, so
-# paths from and to the top's ports are judged by each level's own sign-off
-# run. Here the paths between registers are judged, those across the walker
-# boundary and those inside each walker copy among them.
+# Every path is judged, those from and to the top's ports among them. The
+# worst path between registers alone is given beside it.
 set between {}
 foreach {check side} {setup max hold min} {
   set paths [find_timing_paths -path_delay $side -from [all_registers] -to [all_registers] \
@@ -160,7 +172,9 @@ foreach {check side} {setup max hold min} {
 }
 puts [format "flat %s %s between registers: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner \
   [dict get $between setup] [dict get $between hold]]
-set missed [lmap {check slack} $between { if {$slack >= 0} continue; set check }]
+set missed {}
+if {$setup < 0} { lappend missed setup }
+if {$hold < 0} { lappend missed hold }
 if {[llength $missed]} {
   puts "flat_timing.tcl: $mode $corner misses [join $missed { and }]"
   exit 1
