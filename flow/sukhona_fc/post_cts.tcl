@@ -19,27 +19,91 @@ proc mean_arrival {pins corner} {
   expr {$sum / [llength $pins]}
 }
 
-# Buffers go in one at a time ahead of the pin until clk reaches it within
-# half a buffer of the target at the slow corner.
+# DELAY CELLS
+# The walker's tree spends much of its insertion in wires, so it is only 1.5
+# times slower at the slow corner than at the fast one, while the top's
+# buffers are 1.6 to 1.9 times slower. A delay line of one cell balanced at
+# the slow corner therefore left the walker port registers 18 to 35 ps late
+# at the fast one (run t-signoff-2). Each line is built from two cells whose
+# delay scales differently with the corner, an SLVT buffer and an RVT delay
+# cell, in the counts that come nearest its target at both corners. Their
+# delays in a line, in ps, were measured in run t-cts-4.
+set ::delay_cells {
+  BUFx4_ASAP7_75t_SL {slow 20.6 fast 13.2}
+  HB1xp67_ASAP7_75t_R {slow 24.6 fast 11.9}
+}
+
+# The counts of the two cells that bring a line nearest {slow fast} added
+# delay, with the misses that remain, as {low high miss}.
+proc line_counts {added_slow added_fast} {
+  lassign [dict keys $::delay_cells] low_cell high_cell
+  set low [dict get $::delay_cells $low_cell]
+  set high [dict get $::delay_cells $high_cell]
+  set determinant [expr {[dict get $low slow] * [dict get $high fast] - [dict get $high slow] * [dict get $low fast]}]
+  set low_count [expr {($added_slow * [dict get $high fast] - [dict get $high slow] * $added_fast) / $determinant}]
+  set high_count [expr {([dict get $low slow] * $added_fast - $added_slow * [dict get $low fast]) / $determinant}]
+  set candidates {}
+  foreach a [list [expr {floor($low_count)}] [expr {ceil($low_count)}]] {
+    foreach b [list [expr {floor($high_count)}] [expr {ceil($high_count)}]] { lappend candidates [list $a $b] }
+  }
+  foreach {cell other} [list $low 0 $high 1] {
+    set alone [expr {($added_slow + $added_fast) / ([dict get $cell slow] + [dict get $cell fast])}]
+    foreach count [list [expr {floor($alone)}] [expr {ceil($alone)}]] {
+      lappend candidates [expr {$other ? [list 0 $count] : [list $count 0]}]
+    }
+  }
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate a b
+    if {$a < 0 || $b < 0} continue
+    set miss [expr {max(abs($added_slow - $a * [dict get $low slow] - $b * [dict get $high slow]),
+      abs($added_fast - $a * [dict get $low fast] - $b * [dict get $high fast]))}]
+    if {![llength $best] || $miss < [lindex $best 2]} { set best [list [expr {int($a)}] [expr {int($b)}] $miss] }
+  }
+  return $best
+}
+
+# The line goes in ahead of the pin, delay cells first and buffers nearest
+# the pin so that the pin sees a sharp edge. One more cell of either kind is
+# then added while it brings the arrival nearer its target at both corners.
 proc delay_line {name pin target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [[$block findInst [file dirname $pin]] getLocation] x y
-  set arrival [clock_arrival $pin slow]
-  set step 20.0
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set arrival [dict create slow [clock_arrival $pin slow] fast [clock_arrival $pin fast]]
+  lassign [line_counts [expr {[dict get $target slow] - [dict get $arrival slow]}] \
+    [expr {[dict get $target fast] - [dict get $arrival fast]}]] low_count high_count
+  lassign [dict keys $::delay_cells] low_cell high_cell
   set count 0
-  while {$arrival + $step / 2 < $target} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name ${name}_$count \
-      -net_name ${name}_${count}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set used [dict create $low_cell 0 $high_cell 0]
+  set plan [concat [lrepeat $high_count $high_cell] [lrepeat $low_count $low_cell]]
+  while {1} {
+    if {[llength $plan]} {
+      set plan [lassign $plan cell]
+    } else {
+      set miss [lmap corner {slow fast} { expr {[dict get $target $corner] - [clock_arrival $pin $corner]} }]
+      set cell ""
+      set best [tcl::mathfunc::max {*}[lmap value $miss { expr {abs($value)} }]]
+      dict for {candidate step} $::delay_cells {
+        set after [expr {max(abs([lindex $miss 0] - [dict get $step slow]), abs([lindex $miss 1] - [dict get $step fast]))}]
+        if {$after < $best} {
+          set best $after
+          set cell $candidate
+        }
+      }
+      if {$cell eq ""} break
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name ${name}_$count \
+      -net_name ${name}_${count}_net -location $location
     [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet] setSigType CLOCK
     estimate_parasitics -placement
-    set later [clock_arrival $pin slow]
-    set step [expr {$later - $arrival}]
-    if {$step < 1.0} { error "post_cts.tcl: a buffer ahead of $pin adds [format %.1f $step] ps" }
-    set arrival $later
+    dict incr used $cell
     incr count
   }
-  return $count
+  set ended [lmap corner {slow fast} { expr {[clock_arrival $pin $corner] - [dict get $target $corner]} }]
+  return [format "%d %s and %d %s, %+.1f ps slow and %+.1f ps fast from the target" \
+    [dict get $used $low_cell] $low_cell [dict get $used $high_cell] $high_cell {*}$ended]
 }
 
 # INSERTION DELAY
@@ -96,32 +160,64 @@ foreach name [dict keys $::walker_row] {
 
 # COMMON LATENCY
 # Every register of the top is clocked at one latency, and each walker pin
-# that much less its insertion delay. The latency is the latest of the rows'
-# own and of what the farthest walker needs.
-set latency 0.0
+# that much less its insertion delay, at both corners. The slow latency
+# starts at the latest of the rows' own and of what the farthest walker
+# needs, and may rise by up to 60 ps. For each pair of latencies, each line's
+# best counts leave a miss, and the pair with the smallest worst miss is
+# taken.
+set lines {}
 dict for {row pins} $::row_registers {
-  dict set row_latency $row [mean_arrival $pins slow]
-  set latency [expr {max($latency, [dict get $row_latency $row])}]
+  dict set lines tap_$row [dict create slow [mean_arrival $pins slow] fast [mean_arrival $pins fast]]
 }
 dict for {name arrival} $earliest {
-  set latency [expr {max($latency, $arrival + [dict get $insertion slow])}]
+  dict set lines $name [dict create \
+    slow [expr {$arrival + [dict get $insertion slow]}] \
+    fast [expr {[clock_arrival $name/clk fast] + [dict get $insertion fast]}]]
 }
-puts [format "post_cts.tcl: common latency %.1f ps at the slow corner" $latency]
+set floor_slow 0.0
+set floor_fast 0.0
+dict for {line natural} $lines {
+  set floor_slow [expr {max($floor_slow, [dict get $natural slow])}]
+  set floor_fast [expr {max($floor_fast, [dict get $natural fast])}]
+}
+set latency {}
+set best_miss 1e9
+for {set raise 0} {$raise <= 60} {incr raise 2} {
+  set slow [expr {$floor_slow + $raise}]
+  for {set fast $floor_fast} {$fast <= $floor_fast + 200} {set fast [expr {$fast + 1.0}]} {
+    set worst 0.0
+    dict for {line natural} $lines {
+      lassign [line_counts [expr {$slow - [dict get $natural slow]}] [expr {$fast - [dict get $natural fast]}]] \
+        low high miss
+      set worst [expr {max($worst, $miss)}]
+    }
+    if {$worst < $best_miss - 0.5} {
+      set best_miss $worst
+      set latency [dict create slow $slow fast $fast]
+    }
+  }
+}
+puts [format "post_cts.tcl: common latency %.1f ps slow, %.1f ps fast, each line within %.1f ps by estimate" \
+  [dict get $latency slow] [dict get $latency fast] $best_miss]
 
 # DELAY LINES
 # A delay line ahead of each row tap and each walker driver brings it to the
 # common latency.
 dict for {row pins} $::row_registers {
-  set target [expr {[clock_arrival clk_tap_$row/A slow] + $latency - [dict get $row_latency $row]}]
-  set count [delay_line clk_delay_tap_$row clk_tap_$row/A $target]
-  puts "post_cts.tcl: row $row tap delayed by $count buffers"
+  set target {}
+  foreach corner {slow fast} {
+    dict set target $corner [expr {[clock_arrival clk_tap_$row/A $corner] + [dict get $latency $corner] \
+      - [dict get $lines tap_$row $corner]}]
+  }
+  puts "post_cts.tcl: row $row tap delayed by [delay_line clk_delay_tap_$row clk_tap_$row/A $target]"
 }
 foreach name [dict keys $::walker_row] {
-  set target [expr {$latency - [dict get $insertion slow]}]
-  set pin_arrival [clock_arrival $name/clk slow]
-  set start [clock_arrival clk_walker_$name/A slow]
-  set count [delay_line clk_delay_$name clk_walker_$name/A [expr {$start + $target - $pin_arrival}]]
-  puts "post_cts.tcl: $name driver delayed by $count buffers"
+  set target {}
+  foreach corner {slow fast} {
+    dict set target $corner [expr {[clock_arrival clk_walker_$name/A $corner] + [dict get $latency $corner] \
+      - [dict get $insertion $corner] - [clock_arrival $name/clk $corner]}]
+  }
+  puts "post_cts.tcl: $name driver delayed by [delay_line clk_delay_$name clk_walker_$name/A $target]"
 }
 set_dont_touch [get_cells {clk_trunk_* clk_tap_* clk_walker_* clk_delay_*}]
 
