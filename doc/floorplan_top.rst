@@ -115,8 +115,8 @@ Pins
 All 223 signal pins sit on the south edge on M5, at a pitch of 0.144 um
 (three tracks), in the order of the interface specification from west to
 east, each bus in bit order. The band is 32 um long and is placed so that
-``clk`` lies exactly at the middle of the south edge, where the clock trunk
-starts up the spine. The band runs from 20.7 um west of the middle to 11.2
+``clk`` lies at the middle of the south edge (222.684 um, on the pin track
+12 nm west of the exact middle), where the clock trunk starts up the spine. The band runs from 20.7 um west of the middle to 11.2
 um east of it, so that it stays within the spine but for its first six
 pins.
 
@@ -154,7 +154,7 @@ Power grid
      - 0.12 and 0.288 um straps at 5.4 um for each net
      - spine and channels, as in the walker
    * - M7
-     - 0.544 um straps at 10.8 um for each net, running north
+     - 0.544 um straps at 5.4 um for each net, running north
      - the whole die, joined to the walkers' M6 supply pins
    * - M8
      - 1.6 um straps at 8 um for each net, running east
@@ -186,17 +186,18 @@ VDD straps.
      - y (um)
      - Bumps
    * - VDD
-     - 10.428 + 40 i, i = 0 to 10
-     - 15.67 + 40 j, j = 0 to 13
+     - 12.696 + 40 i, i = 0 to 10
+     - 18.37 + 40 j, j = 0 to 13
      - 154
    * - VSS
-     - 30.428 + 40 i, i = 0 to 10
-     - 35.67 + 40 j, j = 0 to 12
+     - 32.696 + 40 i, i = 0 to 10
+     - 38.37 + 40 j, j = 0 to 12
      - 143
 
 The origin moves with the outline. ``floorplan.py`` writes the list as
 ``bumps.csv`` beside the floorplan, and the same points go to sign-off as
-the supply sources, one on M9 at the centre of each bump.
+the supply sources. ``bump_sources.py`` feeds each bump along its M9 strap
+over the 16 um of its pad, at nine points 2 um apart.
 
 A first estimate of the static drop on the placed top, with each walker at
 104 mW (64 mW of SRAMs and 40 mW of logic) drawn at its supply pins and one
@@ -216,7 +217,7 @@ walker pin that drives ``scan_out[k]`` and that port. The segments of the
 row 3 walkers take the highest flops, which include the spine stage, and
 those of row 1 the lowest. Each segment sweeps strips 8 um wide, alternately
 down and up, and ends in a buffer that drives its port. At the last run the
-segments held 275 or 276 flops each. Placement then starts again with the
+segments held 366 or 367 flops each. Placement then starts again with the
 chains in the netlist, and repair builds a buffer tree of seven levels on
 scan_en.
 
