@@ -11,7 +11,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # PORT ELECTRICAL
 set outputs [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave the driving cell out, because the model would count
+# it into every arc from the clock pin.
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 $outputs
 
 # PARSER AND ACTION STAGE

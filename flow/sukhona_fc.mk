@@ -55,7 +55,7 @@ top-walker-views: $(WALKER_LEF) $(WALKER_SLOW_LIB) $(WALKER_TYPICAL_LIB) $(WALKE
 
 $(TOP_BUILD)/stamps/walker_views: $(WALKER_SOURCE) FORCE
 	$(call top_stamp,$(WALKER_DB) constraints/walker.sdc constraints/walker_views.sdc \
-		flow/sukhona_fc/walker_views.tcl)
+		flow/sukhona_fc/walker_views.tcl flow/views/supply_pins.tcl)
 
 $(TOP_BUILD)/walker/walker.lef $(TOP_BUILD)/walker/walker_slow.lib &: $(TOP_BUILD)/stamps/walker_views
 	@mkdir -p $(@D)

@@ -39,5 +39,7 @@ puts "walker_views.tcl: [expr {$routed ? "extracted" : "estimated"}] wires, [exp
 
 write_timing_model -library_name walker_$::env(CORNER_NAME) -cell_name walker $::env(VIEW)
 if {[info exists ::env(LEF)]} {
+  source flow/views/supply_pins.tcl
+  keep_supply_pins_on M6
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }
