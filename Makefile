@@ -6,6 +6,8 @@ include flow/walker.mk
 include flow/sukhona_fc.mk
 include flow/scan_sim.mk
 include flow/own_checks.mk
+include flow/views.mk
+include flow/triage.mk
 include murphi/model.mk
 
 PYTHON ?= python3
@@ -56,11 +58,13 @@ pictures: build/walker/final.def build/sukhona_fc/final.def
 # FOUR-STATE RUNS
 # The bench's reset and configuration runs in a four-state simulator, where an
 # unknown control output after reset fails the bench's own checks.
+FOUR_STATE_BUILD ?= build/four_state
+
 .PHONY: bench-four-state
 bench-four-state:
-	mkdir -p build/four_state
+	mkdir -p $(FOUR_STATE_BUILD)
 	$(PYTHON) -c "import json; d = json.load(open('designs/sukhona_fc.json')); \
 		print('\n'.join(d['files'] + ['sim/fakeram_256x64.sv', 'sim/fakeram7_64x256.sv'] + d['bench']['files']))" \
-		> build/four_state/files.f
-	$(call simulate_four_state,build/four_state/files.f,sukhona_fc_tb,+test=reset +seed=3 +period_ns=1,1)
-	$(call simulate_four_state,build/four_state/files.f,sukhona_fc_tb,+test=config +period_ns=1,1)
+		> $(FOUR_STATE_BUILD)/files.f
+	$(call simulate_four_state,$(FOUR_STATE_BUILD)/files.f,sukhona_fc_tb,+test=reset +seed=3 +period_ns=1,1)
+	$(call simulate_four_state,$(FOUR_STATE_BUILD)/files.f,sukhona_fc_tb,+test=config +period_ns=1,1)

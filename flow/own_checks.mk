@@ -58,7 +58,7 @@ top-signoff:
 FINAL_GATE_NETLISTS := WALKER_GATE_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
 	TOP_GATE_NETLIST=$(TOP_SIGNOFF)/layout/final.v GATE_RUNS=$(OWN_CHECKS)/gate
 SIGNOFF_STEPS := walker-final top-final walker-signoff top-signoff walker-scan-shift top-scan-shift \
-	top-four-state flat-timing ir-total targets
+	top-four-state flat-timing ir-total targets macro-map-check views views-compare
 
 signoff:
 	@mkdir -p $(OWN_CHECKS)/logs
