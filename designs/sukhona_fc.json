@@ -57,7 +57,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=compare",
-      "+test=rule_port"
+      "+test=rule_port",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",

@@ -30,7 +30,7 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
      - walker pipeline model; bench ``test=config`` (eight rule writes and a
        node write, then at once a key that needs row 6 slot 3; four writes of
        one row back to back, then a key that needs the last; a read-back
-       right behind each write); protocol bench ``test=readback_between_writes``
+       right behind each write); main bench ``test=readback_between_writes``
        and ``test=leaf_behind_config``
    * - 2
      - A read takes a credit and is counted in the epoch counters, but its

@@ -439,7 +439,7 @@ Timing at the ports
    * - sustained rate, trees eight deep, keys offered every cycle
      - 0.75 lookups a cycle, 750 M lookups/s
    * - rule writes to one walker
-     - one every four cycles
+     - at most one every four cycles
    * - lookup held back by configuration traffic to its walker
      - result within 43 cycles after that traffic ends
    * - initialisation after reset
@@ -487,3 +487,9 @@ neither read nor written while ``scan_en`` is high. Chain ``2w`` runs through
 two chains of walker ``w`` and chain ``2w+1`` through its other two, each
 followed by a segment of the top's own flops. In functional mode
 ``scan_out`` carries the chains' last flops and has no defined value.
+
+Reset does not clear the last flop of a chain, so after reset and before
+the first shift ``scan_out`` has no defined value either, and a four-state
+simulation shows it unknown. ``scan_out`` is scan data, not a control
+output. Its values are defined only as they are shifted out with
+``scan_en`` high, from the chains' contents and ``scan_in``.

@@ -68,6 +68,7 @@ top-scan-shift: $(TOP_GATE_NETLIST) $(WALKER_GATE_NETLIST) $(SCAN_BUILD)/cells/m
 
 # FOUR-STATE NETLIST RUN
 # Reset at its minimum length from an unknown state, then the memory sweep.
+# The control outputs are judged, and tx_data and scan_out are left out.
 top-four-state: $(TOP_GATE_NETLIST) $(WALKER_GATE_NETLIST) $(SCAN_BUILD)/cells/models.f
 	@rm -rf $(GATE_RUNS)/top_four_state
 	@mkdir -p $(GATE_RUNS)/top_four_state
@@ -76,7 +77,7 @@ top-four-state: $(TOP_GATE_NETLIST) $(WALKER_GATE_NETLIST) $(SCAN_BUILD)/cells/m
 		> $(GATE_RUNS)/top_four_state/files.f
 	@timeout $(SIMULATION_SECONDS) $(call simulate_netlist,$(GATE_RUNS)/top_four_state/files.f,four_state_tb,,1) \
 		> $(GATE_RUNS)/top_four_state/run.log 2>&1; simulated=$$?; \
-	grep -E "^(after|rst_n|rx_ready|scan_out|FOUR-STATE)" $(GATE_RUNS)/top_four_state/run.log | head -40; \
+	grep -E "^(after|rst_n|rx_ready|judged|not judged|scan_out|FOUR-STATE)" $(GATE_RUNS)/top_four_state/run.log | head -40; \
 	grep -q "^FOUR-STATE PASS$$" $(GATE_RUNS)/top_four_state/run.log \
 		|| { grep -E "ERROR|Error|error" $(GATE_RUNS)/top_four_state/run.log | tail -5; \
 			echo "simulation ended with status $$simulated"; simulated=1; }; \

@@ -25,6 +25,10 @@ bench did not test.
      - ba3616c
      - 5
      - 0
+   * - protocol tests in the main bench, run h_bench/mut
+     - bench change on 8e74296
+     - 5
+     - 0
 
 The first walker survivors named a stuck node address bit 8 in the issue
 mux, so no lookup had walked through nodes 256 to 511, and a stuck bit of the
@@ -34,6 +38,81 @@ second deep bank and gives each slot every length from 0 to 32. The
 ``rule_port`` run makes rule reads and leaves wait for the rule port while
 other contexts are busy.
 
-Four top survivors change no port behaviour under a legal reset, and the
-open items give the reasoning for each. One (a waiting rule read's word in
-one context) still needs a test that makes a read wait two cycles there.
+The five top survivors change no port behaviour under the interface
+document's rules. Each is answered by the rule that hides it and the bench
+check that holds the block and the bench to that rule, because the RTL is
+frozen and no legal input shows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Rule that hides it
+     - Check
+   * - #2, walker 1
+     - a rule read that waited for the port is also marked as a lookup, so
+       the walker's response carries hit and rule index bits
+     - a configuration response holds only the tag, sequence number,
+       status, opcode and read data (Output word), and the merge takes a
+       read's response from those fields alone
+     - every response is compared with the model in all 64 bits
+   * - #24, walker 0
+     - the sweep enables rule bank 0, half 0, in rows 64 to 255 of the
+       count instead of rows 0 to 63, so each of its rows is written empty
+       three times, later
+     - after reset every rule slot reads empty, and nothing is read before
+       ``rx_ready`` rises (Reset)
+     - the ``config`` run reads every node and every rule once after the
+       sweep, spread over the walkers and words, and every run checks that
+       ``rx_ready`` rises 256 to 270 cycles after reset
+   * - #25, walker 3, and #108, walker 4
+     - ``rule_node_read`` and ``memory_error`` lose their reset and clear
+       one edge into the reset instead of at its first edge
+     - ``rst_n`` stays low for at least 8 edges (Reset), so both are clear
+       long before the reset ends
+     - the bench asserts that every reset it applies is at least 8 edges
+       long, and the ``reset`` run applies exactly 8
+   * - #102, walker 3
+     - the word register of context 5 is loaded in every cycle, so a rule
+       read that is granted two or more cycles after it was taken returns
+       the word of a later request
+     - rule writes reach a walker at most one every four cycles (Timing at
+       the ports), and a write takes two input flits, so a rule read waits
+       at most one cycle for the rule port (see below)
+     - the ``config`` run measures the broadcast spacing of back-to-back
+       rule writes from their responses and fails below four cycles
+
+A rule read waits only while the rule port is busy with a rule write, in the
+cycle in which the walker takes the write and the next, or while an earlier
+read waits. For a read to wait two cycles, reads would have to fill every
+cycle between two rule writes of a walker, so that a waiting read meets the
+second write. The input takes one flit a cycle, and the low flit of the
+second write needs one of the three cycles between the writes, so that cycle
+carries no read, the chain of waiting reads ends there and every read is
+granted in its first waiting cycle. The run record "Coverage closure" shows
+the same with a monitor, which saw two-cycle waits only once the arbiter of a
+scratch copy served new reads ahead of waiting ones.
+
+The rerun (run h_bench/mut, ``--only bench,mutants``) drew the same 50
+mutants, and the same five survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - all modules
+     - 27 of 30, 90%
+     - 85%
+     - #2, #24, #25
+   * - control logic
+     - 18 of 20, 90%
+     - 70%
+     - #102, #108
+
+The main bench alone gives both figures, which is what binds at a release.
+The walker's run (h_bench/walker_fn) caught 30 of 30 and 20 of 20, with #108
+of its own draw set aside by the sign-off command's rule for RAM pins.

@@ -33,10 +33,3 @@ name = "walker"
 lef = "build/sukhona_fc/walker/walker.lef"
 gds = "build/walker/final.gds"
 lib = { slow = "build/sukhona_fc/walker/walker_slow.lib", typical = "build/sukhona_fc/walker/walker_typical.lib", fast = "build/sukhona_fc/walker/walker_fast.lib" }
-
-# Directed tests that the protocol models' findings call for.
-[[extra_bench]]
-top = "sukhona_fc_protocol_tb"
-files = ["tb/sukhona_fc_protocol_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=readback_between_writes", "+test=node_write_ahead", "+test=write_at_high_flit", "+test=leaf_behind_config", "+test=context_errors"]

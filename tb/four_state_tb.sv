@@ -51,9 +51,11 @@ module four_state_tb;
 
   always @(posedge clk) edge_count++;
 
-  // Outputs are read at the falling edge. rx_ready and tx_valid are gated
-  // from the first edge that samples rst_n low. scan_out is a chain's last
-  // flop, undefined in functional mode, so it is reported and not judged.
+  // Outputs are read at the falling edge. The control outputs rx_ready and
+  // tx_valid are judged from the first edge that samples rst_n low. tx_data
+  // counts only while tx_valid is high, and scan_out is scan data with no
+  // defined value until the chains are shifted, so both are left out.
+  // scan_out is still reported.
   always @(negedge clk) begin
     if (edge_count >= 1) begin
       if ($isunknown({rx_ready, tx_valid}) || tx_valid || rise_edge != 0 && !rx_ready) begin
@@ -104,7 +106,8 @@ module four_state_tb;
         control_faults++;
       end
     end
-    $display("rx_ready and tx_valid unknown or wrong in %0d cycles after edge 1", control_faults);
+    $display("judged: rx_ready and tx_valid, unknown or wrong in %0d cycles after edge 1", control_faults);
+    $display("not judged: tx_data, which tx_valid qualifies, and scan_out, scan data");
     $display("scan_out unknown in %0d cycles after edge %0d, chains %b", scan_out_faults, 1 + RESET_DEPTH,
              unknown_scan_out);
     if (control_faults == 0) begin

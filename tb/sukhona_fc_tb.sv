@@ -11,6 +11,9 @@ module sukhona_fc_tb;
   localparam int SWEEP_MIN = 256;
   localparam int SWEEP_MAX = 270;
   localparam int RESET_MIN = 8;
+  localparam real RATE_MIN = 750.0;    // M lookups/s
+  localparam int RULE_WRITE_GAP = 4;   // cycles between rule writes to one walker
+  localparam int RULE_WRITE_HOLD = 4;
 
   // FORMATS
   localparam logic [15:0] CONFIG_TAG = 16'hFFFF;
@@ -46,6 +49,8 @@ module sukhona_fc_tb;
   localparam int SCRATCH_NODES = 32;
   localparam int SCRATCH_RULE = 960;
   localparam int SCRATCH_RULES = 64;
+  localparam int HOLD_RULE = SCRATCH_RULE + 40;
+  localparam int HOLD_FLITS_BEHIND = 6;
 
   localparam int TREE_SWEPT = 0;
   localparam int TREE_MAIN = 1;
@@ -109,6 +114,9 @@ module sukhona_fc_tb;
     logic [127:0] flit;
     logic [3:0]   tree;
     logic         either;   // keys in flight may also give the new tree's result
+    logic         directed; // a key of a directed test, in flit[111:0], with its own expected result
+    logic [11:0]  expected;
+    logic         watched;
   } item_t;
 
   typedef struct packed {
@@ -121,6 +129,8 @@ module sukhona_fc_tb;
     logic [31:0] taken;
     logic        predicted;   // the round robin pointer was known at dispatch
     logic [2:0]  walker;
+    logic        directed;
+    logic        watched;
   } lookup_t;
 
   typedef struct packed {
@@ -200,6 +210,14 @@ module sukhona_fc_tb;
   int    last_walker;
   int    last_latency;
   int    misses;
+  int    last_flit_edge;
+  int    watched_edge;
+  int    watched_walker;
+  int    reset_edges;
+  int    hold_from;       // flits taken before rx stalls are counted
+  int    hold_to;         // flits taken when the count stops
+  int    hold_cycles;
+  int    response_edges [int];
 
   // CLOCK
   initial begin
@@ -260,7 +278,9 @@ module sukhona_fc_tb;
   endfunction
 
   function automatic logic [127:0] item_flit(item_t item);
-    if (item.kind == ITEM_KEY) begin
+    if (item.kind == ITEM_KEY && item.directed) begin
+      return {next_tag, item.flit[111:0]};
+    end else if (item.kind == ITEM_KEY) begin
       return {next_tag, key_table[int'(item.key)][111:0]};
     end
     return item.flit;
@@ -300,6 +320,9 @@ module sukhona_fc_tb;
     tree = version;
     if (either) begin
       foreach (lookups[tag]) begin
+        if (lookups[tag].directed) begin
+          continue;
+        end
         either_count++;
         lookups[tag].has_other = 1'b1;
         lookups[tag].other = expected_result(int'(lookups[tag].key), version);
@@ -388,13 +411,15 @@ module sukhona_fc_tb;
     end
   endfunction
 
-  function automatic void take_key(int key);
+  function automatic void take_key(item_t item);
     lookup_t entry;
     if (rx_data[127:112] != next_tag) begin
       miss($sformatf("bench fault: key offered with tag %h, expected %h", rx_data[127:112], next_tag));
     end
-    entry.key = 16'(key);
-    entry.expected = expected_result(key, tree);
+    entry.key = item.key;
+    entry.expected = item.directed ? item.expected : expected_result(int'(item.key), tree);
+    entry.directed = item.directed;
+    entry.watched = item.watched;
     entry.has_other = 1'b0;
     entry.other = '0;
     entry.epoch = epoch;
@@ -427,11 +452,12 @@ module sukhona_fc_tb;
     offer_active = 1'b0;
     offer_taken = 1'b1;
     order_count++;
+    last_flit_edge = edge_count;
     if (first_accept_edge < 0) begin
       first_accept_edge = edge_count;
     end
     if (offered.kind == ITEM_KEY) begin
-      take_key(int'(offered.key));
+      take_key(offered);
     end else begin
       decode_flit(offered.flit);
     end
@@ -482,6 +508,10 @@ module sukhona_fc_tb;
     if (entry.has_other && seen == entry.other && seen != entry.expected) begin
       other_count++;
     end
+    if (entry.watched) begin
+      watched_edge = edge_count;
+      watched_walker = int'(word[44:42]);
+    end
     if (test_name == "rebuild" && (key_class(int'(entry.key)) & CLASS_RULE_FIVE) != 0) begin
       $display("key %0d, which hits rule 5 in the first tree: %s, epoch %0d", entry.key, result_text(seen), word[45]);
     end
@@ -513,6 +543,7 @@ module sukhona_fc_tb;
     end
     response = responses[found];
     responses.delete(found);
+    response_edges[int'(word[47:40])] = edge_count;
     if (response.loads) begin
       walker_load[response.walker]--;
     end
@@ -553,9 +584,13 @@ module sukhona_fc_tb;
     end
   endfunction
 
+  // The block need not clear within a reset shorter than the specified minimum, so the bench
+  // must never apply one.
   function automatic void track_reset();
     if (rst_n === 1'b0) begin
+      reset_edges++;
       if (!in_reset) begin
+        reset_edges = 1;
         reset_rx_valid = rx_valid;
         reset_tx_valid = (tx_valid === 1'b1);
         reset_tx_taken = (tx_valid === 1'b1) && tx_ready;
@@ -567,6 +602,8 @@ module sukhona_fc_tb;
     end else if (in_reset) begin
       in_reset = 1'b0;
       release_edge = edge_count;
+      assert (reset_edges >= RESET_MIN)
+        else $error("bench fault: rst_n was low for %0d edges, the minimum is %0d", reset_edges, RESET_MIN);
     end else if (reset_window && rx_ready === 1'b1) begin
       reset_window = 1'b0;
       rise_edge = edge_count;
@@ -587,6 +624,9 @@ module sukhona_fc_tb;
       end else begin
         take_result(tx_data);
       end
+    end
+    if (order_count >= hold_from && order_count < hold_to && rx_valid === 1'b1 && rx_ready !== 1'b1) begin
+      hold_cycles++;
     end
     if (started && rx_valid === 1'b1 && rx_ready === 1'b1) begin
       take_flit();
@@ -650,7 +690,17 @@ module sukhona_fc_tb;
     item.flit = flit;
     item.tree = 4'(version);
     item.either = either;
+    item.directed = 1'b0;
+    item.expected = '0;
+    item.watched = 1'b0;
     offer_queue.push_back(item);
+  endfunction
+
+  function automatic void push_directed_key(logic [111:0] key, logic [11:0] expected, bit watched = 0);
+    push_item(ITEM_KEY, 0, 128'(key), 0, 0);
+    offer_queue[$].directed = 1'b1;
+    offer_queue[$].expected = expected;
+    offer_queue[$].watched = watched;
   endfunction
 
   function automatic void push_key(int key);
@@ -861,6 +911,9 @@ module sukhona_fc_tb;
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     $display("%0d lookups in %0d cycles", results_count - first_results, window);
     $display("FIGURE mlookups_per_s %0.1f", rate);
+    if (rate < RATE_MIN) begin
+      miss($sformatf("sustained rate %0.1f M lookups/s, specified at least %0.1f", rate, RATE_MIN));
+    end
     wait_idle();
   endtask
 
@@ -994,11 +1047,46 @@ module sukhona_fc_tb;
     end
   endtask
 
+  // Stalls at rx are counted from the taking of the first write's high flit to the taking of the
+  // last flit behind the second write. The rx register absorbs one cycle of the hold unless a write
+  // to another row ahead of the pair has filled it. The responses leave as the writes are broadcast.
+  task automatic rule_write_pair(int first_slot, int second_slot, bit read_behind, bit write_ahead,
+                                 output int hold, output int gap);
+    logic [7:0] first;
+    logic [7:0] second;
+    wait_idle();
+    hold_from = order_count + (write_ahead ? 4 : 2);
+    hold_to = order_count + (write_ahead ? 8 : 6) + HOLD_FLITS_BEHIND;
+    hold_cycles = 0;
+    if (write_ahead) begin
+      push_write(OP_RULE_WRITE, HOLD_RULE + 4 + first_slot, random_object());
+    end
+    push_write(OP_RULE_WRITE, HOLD_RULE + first_slot, random_object());
+    first = command_sequence;
+    push_write(OP_RULE_WRITE, HOLD_RULE + second_slot, random_object());
+    second = command_sequence;
+    for (int i = 0; i < HOLD_FLITS_BEHIND; i++) begin
+      if (read_behind) begin
+        push_read(OP_RULE_READ, i % WALKERS, (first_slot + i) % 4, HOLD_RULE + (i + 1) % 4);
+      end else begin
+        push_key(FIRST_CONFIG_KEY + i);
+      end
+    end
+    wait_idle();
+    hold = hold_cycles;
+    gap = response_edges[int'(second)] - response_edges[int'(first)];
+    hold_to = 0;
+  endtask
+
   task automatic test_config();
     logic [127:0] object;
     logic [7:0]   first;
     logic [7:0]   second;
     int           address;
+    int           hold;
+    int           gap;
+    int           hold_most;
+    int           gap_least;
     tx_ready_percent = 100;
 
     // Swept contents
@@ -1006,6 +1094,12 @@ module sukhona_fc_tb;
     read_all_words(OP_NODE_READ, 300);
     read_all_words(OP_RULE_READ, 0);
     read_all_words(OP_RULE_READ, 1023);
+    for (int node = 0; node < 512; node++) begin
+      push_read(OP_NODE_READ, node % WALKERS, (node / WALKERS) % 4, node);
+    end
+    for (int rule = 0; rule < 1024; rule++) begin
+      push_read(OP_RULE_READ, rule % WALKERS, (rule / WALKERS) % 4, rule);
+    end
     wait_idle();
 
     // Key right behind eight rule writes
@@ -1040,6 +1134,31 @@ module sukhona_fc_tb;
       read_all_words(OP_RULE_READ, 28 + slot);
     end
     wait_idle();
+
+    // Input hold between two rule writes of one row
+    hold_most = 0;
+    gap_least = 1000;
+    for (int pair = 0; pair < 8; pair++) begin
+      rule_write_pair(pair % 4, (pair * 3 + pair / 4) % 4, pair % 2 == 1, pair >= 4, hold, gap);
+      $display("rule writes to slots %0d and %0d: second held %0d cycles at rx, responses %0d cycles apart",
+               pair % 4, (pair * 3 + pair / 4) % 4, hold, gap);
+      hold_most = (hold > hold_most) ? hold : hold_most;
+      gap_least = (gap < gap_least) ? gap : gap_least;
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      read_all_words(OP_RULE_READ, HOLD_RULE + slot);
+    end
+    wait_idle();
+    $display("FIGURE rule_write_hold_cycles %0d", hold_most);
+    $display("FIGURE rule_write_gap_cycles %0d", gap_least);
+    if (hold_most > RULE_WRITE_HOLD) begin
+      miss($sformatf("the input held the second of two rule writes for %0d cycles, at most %0d specified",
+                     hold_most, RULE_WRITE_HOLD));
+    end
+    if (gap_least < RULE_WRITE_GAP) begin
+      miss($sformatf("two rule writes were broadcast %0d cycles apart, at least %0d specified", gap_least,
+                     RULE_WRITE_GAP));
+    end
 
     // Read-back on every walker
     push_write(OP_NODE_WRITE, SCRATCH_NODE, random_object());
@@ -1597,6 +1716,216 @@ module sukhona_fc_tb;
     $display("%0d lookups and %0d responses checked", results_count, responses_count);
   endtask
 
+  // DIRECTED TREES
+  localparam logic [2:0] FIELD_VPORT = 3'd5;
+  localparam logic [7:0] ROW_CHAIN = 8'd1;
+  localparam logic [7:0] ROW_EMPTY = 8'd2;
+  localparam logic [7:0] ROW_TARGET = 8'd3;
+  localparam logic [7:0] ROW_BUSY = 8'd7;
+  localparam logic [11:0] HIT_CHAIN = {2'b10, ROW_CHAIN, 2'd0};
+  localparam logic [11:0] HIT_TARGET = {2'b10, ROW_TARGET, 2'd0};
+  localparam logic [11:0] RESULT_MISS = 12'h000;
+  localparam logic [11:0] DEPTH_ERROR = 12'h400;
+  localparam int BUSY_WALKER = 4;
+  localparam int BURST_GROUPS = 25;
+  localparam int BUSY_KEYS = 216;
+
+  function automatic logic [127:0] inner_node(logic [8:0] base, logic [3:0] width, logic [7:0] ignored);
+    return {1'b0, base, FIELD_VPORT, 5'd0, width, 3'd0, 5'd0, 4'd0, 86'd0, ignored};
+  endfunction
+
+  function automatic logic [127:0] leaf_node(logic [7:0] row);
+    return {1'b1, 119'd0, row};
+  endfunction
+
+  function automatic logic [127:0] rule_object(logic [31:0] source, logic [31:0] destination,
+                                               logic [5:0] source_length, logic [5:0] destination_length,
+                                               logic [15:0] source_port, logic [15:0] destination_port,
+                                               logic [7:0] protocol, logic [7:0] virtual_port, logic [3:0] wildcards);
+    return {source, destination, source_length, destination_length, source_port, destination_port, protocol,
+            virtual_port, wildcards};
+  endfunction
+
+  function automatic logic [127:0] any_rule();
+    return rule_object(32'd0, 32'd0, 6'd0, 6'd0, 16'd0, 16'd0, 8'd0, 8'd0, 4'b1111);
+  endfunction
+
+  function automatic logic [111:0] directed_key(logic [7:0] virtual_port);
+    return {32'h0A000001, 32'hC0A80002, 16'd40000, 16'd443, 8'd6, virtual_port};
+  endfunction
+
+  // Nodes 20 to 26 form a chain to the leaf of row 1, entered from nodes 8 and 10.
+  task automatic load_chain();
+    push_write(OP_RULE_WRITE, 4 * ROW_CHAIN, any_rule());
+    for (int node = 20; node < 26; node++) begin
+      push_write(OP_NODE_WRITE, node, inner_node(9'(node + 1), 4'd0, 8'd0));
+    end
+    push_write(OP_NODE_WRITE, 26, leaf_node(ROW_CHAIN));
+    push_write(OP_NODE_WRITE, 8, inner_node(9'd20, 4'd0, 8'd0));
+    push_write(OP_NODE_WRITE, 10, inner_node(9'd20, 4'd0, 8'd0));
+    wait_idle();
+  endtask
+
+  // TEST: READ-BACK BETWEEN RULE WRITES
+  // Reads of rule 0 between the flits of its second write come right behind a write of rule 1 of
+  // the same row, and must see the old rule 0.
+  task automatic test_readback_between_writes();
+    logic [127:0] new_rule;
+    int           first;
+    for (int w = 0; w < WALKERS; w++) begin
+      first = 4 * (16 + w);
+      push_write(OP_RULE_WRITE, first, rule_object(32'h0A000000 + w, 32'hC0A80100, 6'd8, 6'd24, 16'd1000, 16'd80,
+                                                    8'd6, 8'(w), 4'b0000));
+      wait_idle();
+      push_write(OP_RULE_WRITE, first + 1, rule_object(32'h0B000000 + w, 32'hC0A80300, 6'd8, 6'd24, 16'd3000,
+                                                        16'd22, 8'd6, 8'd0, 4'b0001));
+      new_rule = rule_object(32'h0A0A0000 + w, 32'hC0A80200, 6'd16, 6'd24, 16'd2000, 16'd443, 8'd17, 8'(w + 8),
+                             4'b0101);
+      push_low(OP_RULE_WRITE, first, new_rule, next_sequence());
+      for (int word = 0; word < 3; word++) begin
+        push_read(OP_RULE_READ, w, word, first);
+      end
+      push_high(OP_RULE_WRITE, first, new_rule, next_sequence());
+      for (int word = 0; word < 4; word++) begin
+        push_read(OP_RULE_READ, w, word, first);
+      end
+      push_read(OP_RULE_READ, w, 0, first + 1);
+      wait_idle();
+    end
+  endtask
+
+  // TEST: NODE WRITE AHEAD OF ISSUE
+  // Keys walk the chain in every walker while the root is rewritten, and the key right behind the
+  // write must take the new root. Root A sends odd virtual ports to an empty row, root B to row 3.
+  task automatic test_node_write_ahead();
+    logic [127:0] root_a;
+    logic [127:0] root_b;
+    int           count;
+    root_a = inner_node(9'd8, 4'd1, 8'd0);
+    root_b = inner_node(9'd10, 4'd1, 8'd0);
+    push_write(OP_RULE_WRITE, 4 * ROW_TARGET, any_rule());
+    push_write(OP_NODE_WRITE, 9, leaf_node(ROW_EMPTY));
+    push_write(OP_NODE_WRITE, 11, leaf_node(ROW_TARGET));
+    load_chain();
+    push_write(OP_NODE_WRITE, 0, root_a);
+    wait_idle();
+    for (int w = 0; w < WALKERS; w++) begin
+      count = 24 + (w - pointer + WALKERS) % WALKERS;
+      for (int i = 0; i < count; i++) begin
+        push_directed_key(directed_key(8'd2), HIT_CHAIN);
+      end
+      push_write(OP_NODE_WRITE, 0, (w % 2 == 0) ? root_b : root_a);
+      push_directed_key(directed_key(8'd1), (w % 2 == 0) ? HIT_TARGET : RESULT_MISS, 1'b1);
+      wait_idle();
+      if (watched_walker != w) begin
+        miss($sformatf("the key behind root write %0d went to walker %0d", w, watched_walker));
+      end
+    end
+  endtask
+
+  // TEST: WRITE AT THE HIGH FLIT
+  // Reads of the root between the two flits of a swap write see the old root in every walker.
+  task automatic test_write_at_high_flit();
+    logic [127:0] root_new;
+    logic [7:0]   number;
+    root_new = leaf_node(ROW_TARGET);
+    push_write(OP_RULE_WRITE, 4 * ROW_CHAIN, any_rule());
+    push_write(OP_RULE_WRITE, 4 * ROW_TARGET, any_rule());
+    push_write(OP_NODE_WRITE, 1, leaf_node(ROW_CHAIN));
+    push_write(OP_NODE_WRITE, 0, inner_node(9'd1, 4'd0, 8'h5A));
+    push_directed_key(directed_key(8'd0), HIT_CHAIN);
+    wait_idle();
+    number = next_sequence();
+    push_low(OP_NODE_WRITE, 0, root_new, number, 1'b1, 1'b0);
+    for (int w = 0; w < WALKERS; w++) begin
+      push_read(OP_NODE_READ, w, 3, 0);
+      push_read(OP_NODE_READ, w, 0, 0);
+    end
+    push_high(OP_NODE_WRITE, 0, root_new, number);
+    for (int w = 0; w < WALKERS; w++) begin
+      push_read(OP_NODE_READ, w, 3, 0);
+      push_read(OP_NODE_READ, w, 0, 0);
+    end
+    push_directed_key(directed_key(8'd0), HIT_TARGET);
+    wait_idle();
+    if (epoch != 1'b1) begin
+      miss("bench fault: the swap write did not change the epoch");
+    end
+  endtask
+
+  // TEST: LEAF BEHIND CONFIGURATION TRAFFIC
+  // A rule write and two read-backs to one walker fill every four cycles for 100 cycles while a key
+  // of that walker waits for the rule port.
+  task automatic test_leaf_behind_config();
+    int slot;
+    int waited;
+    int burst_end;
+    push_write(OP_RULE_WRITE, 4 * ROW_CHAIN, any_rule());
+    push_write(OP_NODE_WRITE, 1, leaf_node(ROW_CHAIN));
+    push_write(OP_NODE_WRITE, 0, inner_node(9'd1, 4'd0, 8'd0));
+    wait_idle();
+    while (pointer != BUSY_WALKER) begin
+      push_directed_key(directed_key(8'd0), HIT_CHAIN);
+      wait_idle();
+    end
+
+    watched_edge = -1;
+    push_directed_key(directed_key(8'd0), HIT_CHAIN, 1'b1);
+    for (int group = 0; group < BURST_GROUPS; group++) begin
+      slot = group % 4;
+      push_write(OP_RULE_WRITE, 4 * ROW_BUSY + slot,
+                 rule_object(32'h0A000000 + group, 32'hC0A80000 + group, 6'd8, 6'd16, 16'(group), 16'(group + 100),
+                             8'd17, 8'(group), 4'(group)));
+      push_read(OP_RULE_READ, BUSY_WALKER, slot, 4 * ROW_BUSY + slot);
+      push_read(OP_RULE_READ, BUSY_WALKER, 1, 4 * ROW_BUSY + (group + 3) % 4);
+    end
+    wait_offered();
+    burst_end = last_flit_edge;
+    wait_idle();
+    waited = watched_edge - 1 - burst_end;
+    $display("key behind the burst: result %0d cycles after the burst's last flit, walker %0d", waited, watched_walker);
+    if (watched_walker != BUSY_WALKER) begin
+      miss($sformatf("the key behind the burst went to walker %0d", watched_walker));
+    end
+    if (watched_edge < 0 || waited > LATENCY_BOUND) begin
+      miss($sformatf("the key behind the burst took %0d cycles after the burst, at most %0d specified", waited,
+                     LATENCY_BOUND));
+    end
+  endtask
+
+  // TEST: ERRORS IN EVERY CONTEXT
+  // Keys offered every cycle fill every context, and about half of them end at the depth limit.
+  task automatic test_context_errors();
+    logic [7:0] virtual_port;
+    load_chain();
+    push_write(OP_NODE_WRITE, 9, inner_node(9'd30, 4'd0, 8'd0));
+    push_write(OP_NODE_WRITE, 30, inner_node(9'd30, 4'd0, 8'd0));
+    push_write(OP_NODE_WRITE, 0, inner_node(9'd8, 4'd1, 8'd0));
+    wait_idle();
+    for (int i = 0; i < BUSY_KEYS; i++) begin
+      virtual_port = 8'($urandom_range(255, 0));
+      push_directed_key(directed_key(virtual_port), virtual_port[0] ? DEPTH_ERROR : HIT_CHAIN);
+    end
+    wait_idle();
+  endtask
+
+  // The protocol run takes each directed test from a fresh reset.
+  task automatic test_protocol();
+    for (int part = 0; part < 5; part++) begin
+      if (part > 0) begin
+        reset_block(RESET_MIN);
+        wait_ready();
+      end
+      case (part)
+        0: test_readback_between_writes();
+        1: test_node_write_ahead();
+        2: test_write_at_high_flit();
+        3: test_leaf_behind_config();
+        default: test_context_errors();
+      endcase
+    end
+  endtask
+
   // RUN
   initial begin
     int section;
@@ -1625,6 +1954,13 @@ module sukhona_fc_tb;
     edge_count = 0;
     watchdog_limit = 30000;
     started = 1'b0;
+    last_flit_edge = 0;
+    watched_edge = -1;
+    watched_walker = -1;
+    reset_edges = 0;
+    hold_from = 0;
+    hold_to = 0;
+    hold_cycles = 0;
     in_reset = 1'b0;
     reset_window = 1'b0;
     previous_reset = 1'b1;
@@ -1682,6 +2018,12 @@ module sukhona_fc_tb;
       "random": test_random();
       "compare": test_compare();
       "rule_port": test_rule_port();
+      "readback_between_writes": test_readback_between_writes();
+      "node_write_ahead": test_node_write_ahead();
+      "write_at_high_flit": test_write_at_high_flit();
+      "leaf_behind_config": test_leaf_behind_config();
+      "context_errors": test_context_errors();
+      "protocol": test_protocol();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
     if (lookups.num() > 0 || responses.size() > 0) begin
