@@ -267,24 +267,34 @@ clock wires are estimated on M5.
 
 Each walker has its own tree, and its port registers are clocked its
 insertion delay after its clock pin, as the walker's flow measures it
-(295.6 ps slow, 195.9 ps fast, run w-eco-2). The walker pins are kept off
-the tree builder, so that they do not end up on a macro tree of their own.
-After the tree each pin gets a BUFx16f beside it, fed from the trunk of its
-row. We then bring every register of the top to one latency, and every
-walker pin to that latency less the insertion delay:
+(297.6 ps slow, 195.3 ps fast, on the layout of w-signoff-6). The walker
+pins are kept off the tree builder, so that they do not end up on a macro
+tree of their own. After the tree each pin gets a BUFx16f beside it, fed
+from the trunk of its row. We then bring every register of the top to one
+latency, and every walker pin to that latency less the insertion delay, at
+both corners:
 
-- The common latency is the later of the rows' own latency and of what the
-  farthest walker needs. A row 3 pin cannot be clocked before 213 ps at the
-  slow corner, so with its insertion delay the top waits until about 508 ps.
-- A delay line of BUFx4 buffers ahead of each tap and each walker driver
-  brings it to that latency, within half a buffer (about 12 ps) at the slow
-  corner. At run t-signoff-2 the taps took 13 and 10 buffers, the walkers
-  of rows 1, 2 and 3 took 6, 3 and 0.
+- The walker's tree spends much of its insertion in wires, so it is only
+  1.52 times slower at SS than at FF, while plain buffers are 1.6 to 1.7
+  times slower. Each delay line is therefore built from two cells whose
+  delay scales differently, an SLVT ``BUFx4`` (20.6 and 13.2 ps in a line,
+  ratio 1.56) and an RVT ``HB1xp67`` delay cell (24.6 and 11.9 ps, ratio
+  2.07), in the counts that come nearest the line's target at both corners.
+- The common latency at SS starts at the later of the rows' own latency and
+  of what the farthest walker needs, and may rise by up to 60 ps. For each
+  pair of latencies at SS and FF, each line's best counts leave a miss, and
+  the pair with the smallest worst miss is taken: 567.5 and 361.6 ps, each
+  line within 5.6 ps by estimate.
+- At run t-cts-5 the row taps took 19 and 15 buffers, the row 1 walkers 10
+  buffers, the row 2 walkers five buffers and one delay cell, and the row 3
+  walkers two delay cells (``u_walker5`` one buffer more).
 
-The long latency costs little. Paths inside the top diverge only below the
-taps, and the walker paths, which diverge at the trunk, have the 820 ps
-budget of the walker pins. Port budgets count from the mean clock arrival,
-so they do not move with it.
+The row taps need a ratio that only the SLVT buffers give, so their lines
+are long, and the latency is 66 ps above that of the single-cell lines of
+t-signoff-2. Paths inside the top diverge only below the taps, and the
+walker paths, which diverge at the trunk, have the 720 ps budget of the
+walker pins. Port budgets count from the mean clock arrival, so they do not
+move with it.
 
 The placement regions are removed before the tree is built, because the
 legalizer keeps every cell that is not a member out of a region. Left in
@@ -309,21 +319,22 @@ setup and hold (5 ps margin) are repaired at both corners.
      - Slow
      - Fast
    * - mean latency of the top's registers
-     - 507.6 ps
-     - 300.0 ps
+     - 573.3 ps
+     - 362.0 ps
    * - spread of the registers' arrivals
-     - 4.6 ps
-     - 16.9 ps
+     - 13.9 ps
+     - 11.1 ps
    * - walker port registers against that mean
-     - -0.8 to +8.5 ps
-     - +18.0 to +35.5 ps
+     - -4.9 to +9.2 ps
+     - +4.3 to +10.1 ps
    * - worst slew into a walker request pin
-     - 136.5 ps
+     - 139.4 ps
      -
 
-The walker offsets move between the corners, because the walker's tree slows
-down less than the top's from fast to slow. The figures are the flow's, on
-wires estimated from placement, at run t-signoff-2's layout.
+The figures are the flow's, on wires estimated from placement, at run
+t-cts-5 (the layout of t-signoff-3). With single-cell lines balanced at SS
+the walker port registers sat -0.8 to +8.5 ps from the mean at SS and +18.0
+to +35.5 ps at FF (t-signoff-2).
 
 Routing
 -------
