@@ -361,12 +361,36 @@ Each context costs about 460 cells:
      - 3,543
 
 No value within 6 to 12 reaches the estimate, so ``CONTEXTS`` is set to 12,
-the nearest, and the planned size is corrected rather than padded. At 12
-contexts the top synthesizes to 15,956 cells of its own (the merge FIFOs
-grow with the contexts), and the block to about 88,500 cells before taps,
-clock tree and repair, against the estimate of 158,000. The cell estimates
-in the table above are kept as the specification's figures, and the
-measured ones are reported beside them.
+the nearest, and the planned size is corrected rather than padded.
+
+The specification estimates 24,000 cells for a walker and 14,000 for the
+top, about 158,000 for the block as placed. At 12 contexts we measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - After synthesis
+     - As placed (taps, scan, tree, repair, no fill)
+   * - walker
+     - 24,000
+     - 12,166
+     - 18,799
+   * - top, own cells
+     - 14,000
+     - 15,894
+     - 20,844
+   * - block, six walkers and the top
+     - 158,000
+     - 88,890
+     - 133,638
+
+The placed counts are those of sign-off runs w-signoff-6 and t-signoff-3.
+The corrected planned size is therefore about 19,000 cells for a walker,
+21,000 for the top and 134,000 for the block. The ``cells`` figure of the
+locked limits (48,000 and 28,000) is a ceiling that sign-off applies to the
+synthesized cells at 1.5 times, not a planned size.
 
 Verification
 ------------

@@ -210,7 +210,7 @@ walker-check: $(WALKER_BUILD)/global_place.def
 		grep -E "^(check|FAIL|  )" $(WALKER_BUILD)/checks/layout.log; [ $$status = 0 ]
 	python3 scripts/check_floorplan.py --config flow/walker/config.mk \
 		--floorplan $(WALKER_BUILD)/floorplan.def --placed $(WALKER_BUILD)/global_place.def \
-		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(MACRO_LEFS)
+		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(MACRO_LEFS) --skip-rails
 	python3 scripts/slvt_share.py walker=$(WALKER_BUILD)/global_place.def
 
 walker-equiv: $(WALKER_BUILD)/global_place.def

@@ -648,7 +648,7 @@ def check_top_chains(checks, layout, lef, chains):
     checks.verdict("scan chains", problems, f" ({chains} chains, top segments of {min(segments)} to {max(segments)} flops)")
 
 
-def check_walker(checks, settings, lef, floorplan, placed):
+def check_walker(checks, settings, lef, floorplan, placed, rails):
     core = [float(v) for v in settings["CORE_AREA"].split()]
     check_utilisation(checks, floorplan, lef, core)
     check_macros(checks, placed, lef, core)
@@ -657,7 +657,8 @@ def check_walker(checks, settings, lef, floorplan, placed):
     check_port_registers(checks, placed, float(settings["PORT_REGISTER_BAND"]))
     check_layers(checks, settings)
     check_taps(checks, floorplan, lef)
-    check_rails(checks, placed, lef)
+    if rails:
+        check_rails(checks, placed, lef)
 
 
 def check_top(checks, settings, lef, floorplan, placed):
@@ -682,6 +683,8 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    # Before legalization cells stand off their rows, so rails can't be judged.
+    parser.add_argument("--skip-rails", action="store_true")
     args = parser.parse_args()
     for path in args.config + [args.floorplan, args.placed] + args.lef:
         if not os.path.isfile(path):
@@ -701,7 +704,7 @@ def main():
     if args.level == "top":
         check_top(checks, settings, lef, floorplan, placed)
     else:
-        check_walker(checks, settings, lef, floorplan, placed)
+        check_walker(checks, settings, lef, floorplan, placed, not args.skip_rails)
 
     if checks.failed:
         print(f"check_floorplan.py: {len(checks.failed)} check(s) failed")
