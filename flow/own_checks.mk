@@ -49,11 +49,14 @@ targets:
 # From the checkout to both GDS, the sign-off command on each level, then
 # the project's own checks on what it signed off. Every step runs even where
 # an earlier one failed, and the summary gives each step's result.
+# SIGNOFF_FLAGS = --release applies the release bars at both levels.
+SIGNOFF_FLAGS ?=
+
 walker-signoff:
-	$(SIGNOFF) run signoff/walker.toml
+	$(SIGNOFF) run signoff/walker.toml $(SIGNOFF_FLAGS)
 
 top-signoff:
-	$(SIGNOFF) run signoff/sukhona_fc.toml
+	$(SIGNOFF) run signoff/sukhona_fc.toml $(SIGNOFF_FLAGS)
 
 FINAL_GATE_NETLISTS := WALKER_GATE_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
 	TOP_GATE_NETLIST=$(TOP_SIGNOFF)/layout/final.v GATE_RUNS=$(OWN_CHECKS)/gate

@@ -34,13 +34,52 @@ proc read_parasitics {walkers} {
 }
 
 read_parasitics $walkers
-with_output_to_variable annotation { report_parasitic_annotation }
+
+# Every driver whose net has a load must carry extracted wires. A driver with
+# no net, or whose net has no load and no port, has no wire to extract: the
+# synthesised walker holds a few full adders whose carry output is left open.
+# These are named in the log and set aside; any other unannotated driver
+# stops the check.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "flat_timing.tcl: unparsed annotation report: $annotation"
 }
-if {$unannotated || $partial} {
-  error "flat_timing.tcl: $unannotated drivers without parasitics and $partial with only some"
+set listed {}
+set section ""
+foreach line [split $annotation "\n"] {
+  set line [string trim $line]
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count part]} {
+    set section [expr {$part eq "" ? "none" : "partial"}]
+  } elseif {$line ne "" && $section ne ""} {
+    if {![llength [get_pins -quiet $line]] && ![llength [get_ports -quiet $line]]} {
+      error "flat_timing.tcl: unparsed line in the annotation report: $line"
+    }
+    lappend listed $section $line
+  }
+}
+if {[llength $listed] / 2 != $unannotated + $partial} {
+  error "flat_timing.tcl: the annotation report lists [expr {[llength $listed] / 2}] drivers, not [expr {$unannotated + $partial}]"
+}
+set open {}
+set missing {}
+foreach {section driver} $listed {
+  set pin [get_pins -quiet $driver]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet -of_objects [get_ports $driver]]}]
+  set loads {}
+  if {[llength $net]} {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$section eq "none" && ![llength $loads]} {
+    lappend open $driver
+  } else {
+    lappend missing "$driver ($section)"
+  }
+}
+puts "flat $mode $corner: [llength $open] drivers without a load and without wires set aside: [join $open {, }]"
+if {[llength $missing]} {
+  error "flat_timing.tcl: [llength $missing] loaded drivers without parasitics or with only some: [join [lrange $missing 0 19] {, }]"
 }
 
 # PORT REFERENCE
