@@ -210,3 +210,70 @@ reference, it judged the port paths against that register and failed:
 
 The Liberty comparison (``make views-compare``) writes figures and has no
 bar.
+
+Flat timing on the rebuilt layouts
+----------------------------------
+
+Run s-2 (``make signoff`` from a clean checkout of e8aa94d) gave SIGNOFF
+PASS at both levels, but flat timing stopped in every mode and corner:
+
+::
+
+  Error: flat_timing.tcl, 44 flat_timing.tcl: 24 drivers without parasitics and 0 with only some
+
+The 24 drivers are the carry outputs (``CON``) of four full adders in each
+walker copy (``_20911_``, ``_20932_``, ``_20971_`` and ``_22992_``): three
+of them have no net and one drives a net with no load, so there is no wire
+to extract. The same check had passed on the s-1 layouts, whose walker had
+no such driver. The check now reads the
+list of unannotated drivers, sets aside those whose net has no load and no
+port and names them in its log, and stops on any other. With one loaded net
+of the walker taken out of its SS SPEF, it failed:
+
+::
+
+  flat_timing.tcl: 6 loaded drivers without parasitics or with only some: u_walker0/u_rule_stage.u_rule_bank_d0_w0.u_macro/rd_out[195] (none), ...
+
+A walker net that reaches a walker pin is driven from the top, whose SPEF
+annotates the driver, so the check does not see such a net missing from the
+walker's SPEF: with the walker's ``clk`` net taken out, the crossing slack
+moved by 10 ps and the check passed. This is a weakness of the check.
+
+On the s-2 layouts (w-signoff-6 and t-signoff-3 rebuilt from the same
+commit) the fixed script read, ports included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - Top's own sign-off
+   * - func SS
+     - +96.6 ps
+     - +30.1 ps
+     - setup +146.3, hold +30.1 ps
+   * - func FF
+     - +318.0 ps
+     - +10.0 ps
+     - setup +359.3, hold +10.0 ps
+   * - shift SS
+     - +4,897.4 ps
+     - +30.1 ps
+     - setup +4,895.0, hold +30.1 ps
+   * - shift FF
+     - +5,268.0 ps
+     - +10.0 ps
+     - setup +5,309.3, hold +10.0 ps
+
+The worst path across a walker pin has +224.3 ps of setup at SS (a
+walker's ``resp_valid`` into the merge queue) and +29.4 ps of hold at FF
+(``resp_lower`` into the merge queue). The worst hold path of the flat
+session is the top's own (+10.0 ps at FF), so flat hold equals the top's.
+In the flat session the walker port registers of rows 1 and 2 are clocked
+20.0 to 21.2 ps before the top registers on the other side of their paths
+at SS, and those of row 3 1.4 and 2.3 ps after; at FF the differences are
+-5.7 to +4.5 ps. The clock tree stage had estimated -4.9 to +9.2 ps at SS
+from the walker's insertion delay; the flat figure, from both extracted
+layouts, is the one that holds, and the hold across the walker pins keeps
++54.2 ps at SS with it.
