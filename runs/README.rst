@@ -287,6 +287,127 @@ sign-off run reports.
      - 0
      -
      - 88,397
+   * - w-grt-5
+     - walker
+     - before e8aa94d
+     - global route, stopped by the route gate (2 gcells over)
+     - not kept
+     -
+     -
+     - 2 gcells on M2
+     - not routed
+     -
+     -
+   * - w-grt-6
+     - walker
+     - before e8aa94d
+     - global route, gap 1.92 um, stopped by the route gate
+     - +59.5
+     - 0
+     - +10.0
+     - 1 edge on M2
+     - not routed
+     -
+     -
+   * - w-grt-7
+     - walker
+     - before e8aa94d
+     - global route, gaps closed to M2 to M4, passed the gate
+     - +54.5
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     -
+     -
+   * - w-signoff-5
+     - walker
+     - e8aa94d
+     - whole sign-off, FAIL (record only)
+     - +49.2
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 18,052
+     - 12,160
+   * - w-signoff-6
+     - walker
+     - e8aa94d
+     - whole sign-off with --record, PASS
+     - +49.2
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 18,052
+     - 12,160
+   * - t-cts-3
+     - top
+     - before e8aa94d
+     - clock tree, delay lines added a cell at a time
+     - row 1 registers 89 ps late (SS)
+     -
+     -
+     - not routed
+     - not routed
+     -
+     -
+   * - t-cts-4
+     - top
+     - before e8aa94d
+     - clock tree, the same lines with their steps printed
+     - not kept
+     -
+     -
+     - not routed
+     - not routed
+     -
+     -
+   * - t-cts-5
+     - top
+     - before e8aa94d
+     - clock tree, line counts solved for SS and FF
+     - +128.9
+     - 0
+     - +6.3
+     - not routed
+     - not routed
+     -
+     -
+   * - t-signoff-3
+     - top
+     - e8aa94d
+     - whole sign-off, PASS
+     - +146.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 202,296
+     - 15,894
+   * - s-2
+     - both
+     - e8aa94d
+     - make signoff from a clean checkout, PASS at both levels, flat timing stopped
+     - walker +49.2, top +146.3
+     - 0
+     - walker +12.5, top +10.0
+     - 0
+     - 0
+     -
+     - 88,854
+   * - s-3
+     - both
+     - 487d744
+     - make signoff with the release bars from a clean checkout, release 1.0, PASS at both levels and every own check
+     - walker +49.2, top +146.3
+     - 0
+     - walker +12.5, top +10.0
+     - 0
+     - 0
+     -
+     - 88,854
 
 The top's cell counts include its six walker instances. Records:
 
@@ -301,3 +422,6 @@ The top's cell counts include its six walker instances. Records:
 - ``top_routing.rst``: the top's tree, routing, t-signoff-1 and the IR runs
 - ``signoff_reports.rst``: excerpts of w-signoff-4 and t-signoff-2, and the
   end-to-end run s-1
+- ``closure.rst``: w-grt-5 to w-signoff-6, t-cts-3 to t-signoff-3, the
+  flat timing stop of run s-2 and its fix
+- ``release.rst``: release 1.0, run s-3, with its verdicts and excerpts

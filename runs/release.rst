@@ -1,0 +1,142 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 487d744. Run s-3 cloned that commit into an empty
+folder, with an empty ``build/``, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+which rebuilt both levels from the RTL to GDS, ran the sign-off command with
+its release bars on the walker and then on the top, and then the project's
+own checks. It took 41 minutes on 15 cores (15:09 to 15:50 UTC). Every
+timing figure rests on the SRAMs' typical-only views and is an estimate.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both ``report.json`` files record ``"release": true``. Nothing failed, so
+there is no failing line to record. The checks that did not apply, with the
+sign-off command's reasons:
+
+- ``frozen``: the configuration freezes nothing.
+- ``antenna``: the kit has no antenna rules.
+- ``rebuilt``: no committed view is listed.
+- ``levels`` (walker only): no macro of the walker is a hardened block.
+- ``faults``: no project fault is listed.
+
+The release bars leave extra benches out. The main bench carries the
+protocol tests (``+test=protocol``), and the release run's ``bench`` check
+passed 15 of 15 items at both levels.
+
+Summary of the project's steps::
+
+  SIGN-OFF SUMMARY
+  walker-final       pass
+  top-final          pass
+  walker-signoff     pass SIGNOFF PASS
+  top-signoff        pass SIGNOFF PASS
+  walker-scan-shift  pass
+  top-scan-shift     pass
+  top-four-state     pass
+  flat-timing        pass
+  ir-total           pass
+  targets            pass
+  macro-map-check    pass
+  views              pass
+  views-compare      pass
+
+Main figures
+------------
+
+Each sign-off figure of run s-3 equals that of w-signoff-6 and t-signoff-3
+at the same commit (only the simulators' run times differ), so the layouts
+rebuilt the same from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Walker
+     - Top
+   * - setup, func SS
+     - +49.2 ps
+     - +146.3 ps
+   * - hold, func FF
+     - +12.5 ps
+     - +10.0 ps
+   * - setup, shift SS
+     - +9,049.2 ps
+     - +4,895.0 ps
+   * - clock insertion, SS
+     - 298.4 ps
+     - 567.5 ps
+   * - static drop, VDD
+     - 0.367%
+     - 1.452%
+   * - power, SS
+     - 102.4 mW
+     - 623.0 mW
+   * - die area
+     - 33,199 um2
+     - 247,968 um2
+   * - placed cells
+     - 18,799
+     - 20,844 (133,638 for the block)
+   * - DRC violations
+     - 0
+     - 0
+
+Excerpts of the own checks
+--------------------------
+
+Flat timing, both routed netlists with their extracted wires, ports
+included::
+
+  flat func SS: setup WNS 96.6 ps, TNS 0.0 ps, hold WNS 30.1 ps, TNS 0.0 ps
+  flat func FF: setup WNS 318.0 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps
+  flat shift SS: setup WNS 4897.4 ps, TNS 0.0 ps, hold WNS 30.1 ps, TNS 0.0 ps
+  flat shift FF: setup WNS 5268.0 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps
+  crossing func SS setup: 224.3 ps from u_walker2/u_rule_stage.resp_valid$_SDFF_PP0_/QN to u_result_merge.g_queue[2].u_queue.storage[0][11]$_DFFE_PP_/D
+
+Static drop of both levels::
+
+  VDD: walker 0.367% (2.31 mV at sram_clock_tap_9) + top 1.452% (9.15 mV at u_walker2) = 1.819%, limit 2%: pass
+  VSS: walker 0.350% (2.21 mV at sram_clock_tap_9) + top 1.416% (8.92 mV at u_walker0) = 1.766%, limit 2%: pass
+
+Scan shift of the walker, its first chain and the verdict::
+
+  chain 0 length 885 inversion 1 PASS
+  SCAN SHIFT PASS
+
+Scan shift of the top, its last chain and the verdict::
+
+  chain 11 length 2139 inversion 1 PASS
+  SCAN SHIFT PASS
+
+The top's four-state run::
+
+  scan_out unknown in 331 cycles after edge 5, chains 111111111011
+  FOUR-STATE PASS
+
+Floorplan targets and Vt share::
+
+  check utilisation at placement start: pass (53.0%)
+  check outline aspect: pass (445.39 x 556.74 um, W:H 0.800)
+  check walker placement, channels and spine: pass (channels 9.94 to 10.03 um, spine 40.01 um)
+  block (6 x walker + 1 x sukhona_fc): 3903 SLVT of 133638 cells, 2.9% (limit 32%); LVT 129549, RVT 186
+
+What stays open
+---------------
+
+Nothing fails, and ``signoff/pending`` is empty. The weaknesses without a
+check of their own are listed in the README and in the integration notes:
+typical-only SRAM views, the delay lines' 4 to 14 ps past target at SS, the
+route gate's count of earlier markers, the Liberty comparison without a
+bar, the possible double count of SRAM power, the top's IR analysis drawing
+walker current at the walker's pins, and flat timing's blind spot for a
+walker port net missing from the walker's SPEF.
