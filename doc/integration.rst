@@ -1,0 +1,841 @@
+Sukhona-FC integration notes
+============================
+
+Sukhona-FC is delivered as one hard block, ``sukhona_fc``, which the chip
+places twice, once in each 400GbE receive pipeline. It is built in ASAP7 for
+1.0 GHz. The block has one clock, one synchronous reset, a 128-bit
+valid/ready input from the parser and a 64-bit valid/ready output to the
+action stage. All of its signal pins lie on the south edge, where both
+neighbours abut. Inside, six copies of the hardened ``walker`` partition
+stand in two mirrored columns beside a north-south spine, and the top's own
+logic sits at the south end of that spine under the pins. What the block
+does at its ports is specified in the Sukhona-FC interface document.
+
+This is release 1.0, commit 487d744. Both levels gave SIGNOFF PASS under
+the release bars in run s-3, which built them from a clean checkout of that
+commit (``make signoff SIGNOFF_FLAGS=--release``), and every own check of
+that run passed. Run s-3 gave the same sign-off figures as the sign-off runs
+w-signoff-6 (walker) and t-signoff-3 (top) on the layouts that it rebuilt.
+Each figure below names its run.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 445.392 by 556.740 um (W:H 0.800), origin at the south-west corner
+   * - core
+     - the die above y = 0.270 um, with no standard-cell row on the south
+       edge
+   * - signal pins
+     - 223, south edge, M5
+   * - supply pins
+     - ``VDD`` and ``VSS`` straps on M9 over the whole die
+   * - layers
+     - signals on M1 to M7, M8 and M9 carry only the supply mesh
+   * - walker
+     - 192.726 by 172.260 um, signal pins on its west edge (M4) in master
+       orientation, supply pins on M6
+
+The walkers are placed as below. Each origin is the lower-left corner of the
+placed walker in the top's coordinates, from the final DEF of t-signoff-3.
+The west column is mirrored, so that the pins of both columns face the
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Row
+     - Origin x, y (um)
+     - Orientation
+   * - ``u_walker0``
+     - 1 (south)
+     - 9.990, 10.032
+     - MY
+   * - ``u_walker1``
+     - 1
+     - 242.730, 10.032
+     - R0
+   * - ``u_walker2``
+     - 2
+     - 9.990, 192.240
+     - MY
+   * - ``u_walker3``
+     - 2
+     - 242.730, 192.240
+     - R0
+   * - ``u_walker4``
+     - 3 (north)
+     - 9.990, 374.496
+     - MY
+   * - ``u_walker5``
+     - 3
+     - 242.730, 374.496
+     - R0
+
+Where each of the 72 SRAMs sits, and which addresses and bits it holds, is
+listed in the Sukhona-FC macro map, which ``scripts/macro_map.py`` generates
+from the final layouts of both levels.
+
+Pins
+----
+
+The 223 signal pins form one band on the south edge, on M5, at a pitch of
+0.144 um (three M5 tracks). Each pin is 0.024 um wide and reaches 0.084 um
+into the die from y = 0. The groups follow the order of the interface
+document from west to east, and each bus runs in bit order from west to
+east. ``clk`` is at x = 222.684 um, on the M5 track next to the middle of
+the edge (222.696 um), where the clock trunk starts up the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Direction
+     - First x (um)
+     - Last x (um)
+   * - scan enable
+     - ``scan_en``
+     - in
+     - 201.948
+     -
+   * - scan in
+     - ``scan_in[0]`` to ``scan_in[11]``
+     - in
+     - 202.092
+     - 203.676
+   * - reset
+     - ``rst_n``
+     - in
+     - 203.820
+     -
+   * - parser input
+     - ``rx_valid``
+     - in
+     - 203.964
+     -
+   * -
+     - ``rx_data[0]`` to ``rx_data[127]``
+     - in
+     - 204.108
+     - 222.396
+   * -
+     - ``rx_ready``
+     - out
+     - 222.540
+     -
+   * - clock
+     - ``clk``
+     - in
+     - 222.684
+     -
+   * - action output
+     - ``tx_ready``
+     - in
+     - 222.828
+     -
+   * -
+     - ``tx_valid``
+     - out
+     - 222.972
+     -
+   * -
+     - ``tx_data[0]`` to ``tx_data[63]``
+     - out
+     - 223.116
+     - 232.188
+   * - scan out
+     - ``scan_out[0]`` to ``scan_out[11]``
+     - out
+     - 232.332
+     - 233.916
+
+The x values are pin centres. The full list is the PINS section of the final
+DEF (``build/sukhona_fc/final.def``). The floorplan script
+(``flow/sukhona_fc/floorplan.py``) writes the placement commands into
+``build/sukhona_fc/floorplan/pins.tcl`` from the outline, and the pin placer
+then moves every pin 12 nm west onto its track. Every input drives a
+buffer, and every output is driven by one.
+
+Walker pins
+~~~~~~~~~~~
+
+The walker views are part of the hand-off, so the walker's pins are given
+too. In master orientation its 238 signal pins lie on the west edge on M4,
+each 0.084 um deep from x = 0 and 0.024 um tall, from south to north in the
+order below. The pitch alternates between 0.672 and 0.720 um (14 and 15 M4
+tracks). The full list is the PINS section of ``build/walker/final.def``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - First y (um)
+     - Last y (um)
+   * - ``clk``, ``rst_n``, ``req_valid``
+     - 1.980
+     - 3.420
+   * - ``req_kind[0]`` to ``req_kind[2]``
+     - 4.140
+     - 5.532
+   * - ``req_addr[0]`` to ``req_addr[9]``
+     - 6.252
+     - 12.636
+   * - ``req_word[0]``, ``req_word[1]``, ``req_epoch``
+     - 13.356
+     - 14.796
+   * - ``req_tag[0]`` to ``req_tag[15]``
+     - 15.468
+     - 26.124
+   * - ``req_data[0]`` to ``req_data[127]``
+     - 26.844
+     - 117.036
+   * - ``resp_valid``
+     - 117.708
+     -
+   * - ``resp_data[0]`` to ``resp_data[63]``
+     - 118.428
+     - 163.164
+   * - ``resp_init_done``, ``scan_en``
+     - 163.884
+     - 164.604
+   * - ``scan_in[0]`` to ``scan_in[3]``
+     - 165.276
+     - 167.436
+   * - ``scan_out[0]`` to ``scan_out[3]``
+     - 168.108
+     - 170.268
+
+The walker's supply pins are 32 M6 straps of each net across its full width,
+0.288 um wide, at 5.4 um for each net, with ``VDD`` centred at
+y = 0.897 + 5.4 k and ``VSS`` at y = 0.513 + 5.4 k (k = 0 to 31). The
+walker's LEF holds only these, and the top joins only these. The walker's
+DEF also has supply pin shapes at the ends of its rails and M5 straps,
+which are not meant to be joined.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 1.0 GHz in functional mode and at
+100 MHz (10 ns) in scan shift. The constraints define it at the ``clk`` pin
+with no source latency, so every figure here counts from the edge at that
+pin, and the chip's own tree delay to the pin is the source latency at the
+chip level. The pin drives one ``BUFx12f`` at the foot of a trunk that
+climbs the spine with a tap for each row. The top's registers hang below the
+taps, and each walker has its own tree, 298.4 ps deep at SS and 189.2 ps at
+FF (mean over its registers, w-signoff-6). The top clocks each walker pin
+early by that amount, so that the walkers' port registers and the top's
+registers are clocked together.
+
+The walker's tree is only about 1.5 times slower at SS than at FF, while the
+top's buffers are 1.6 to 1.7 times slower. Each walker pin is therefore fed
+through a delay line of SLVT buffers and RVT delay cells, in counts that
+meet its target at SS and FF together. After the top's tree the walker pins
+sit at 270.8 to 285.0 ps at SS and 171.0 to 176.8 ps at FF, and the walker
+port registers lie -4.9 to +9.2 ps (SS) and +4.3 to +10.1 ps (FF) from the
+mean of the top's registers (clock tree stage of the t-signoff-3 layout).
+
+.. list-table:: Clock at the top's registers (t-signoff-3)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival at the registers (insertion)
+     - 567.5 ps
+     - 433.3 ps
+     - 357.8 ps
+   * - port registers against that mean, worst
+     - 18.4 ps
+     - 11.0 ps
+     - 7.2 ps
+
+The sign-off run measured 23.3 ps of clock skew between the top's
+registers at SS, and the worst slew at a register clock pin is 24.8 ps at
+TT, against the kit's sign-off limit of 60 ps. The worst port register at
+SS is a spine register of the far row (in ``u_spine_stage``), 18.4 ps ahead
+of the mean.
+
+With both levels in one session, the walker port registers of rows 1 and 2
+are clocked 20.0 to 21.2 ps ahead of the top registers that face them at
+SS, and those of row 3 within 2.3 ps. At FF every copy is within 5.7 ps
+(run s-3, flat timing).
+The flat setup and hold figures below include these offsets.
+
+The chip's tree should treat ``clk`` as a macro clock pin with the insertion
+above. The edge must reach the pin that much earlier than it reaches the
+parser's and the action stage's registers, because the port budgets below
+count from the block's registers. Whatever skew the chip leaves between those
+registers and the block's comes out of the neighbours' share. The insertion
+grows from 357.8 ps at FF to 567.5 ps at SS, so the balance should be
+checked at both corners, since the hold budgets are 0 ps.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Delay, min and max
+     - Drive or load
+   * - every input but ``clk``
+     - ``func``
+     - 0 and 400 ps
+     - ``BUFx4_ASAP7_75t_L``
+   * - every output
+     - ``func``
+     - 0 and 450 ps
+     - 5 fF
+   * - every input but ``clk``
+     - ``shift``
+     - 0 and 4.0 ns
+     - ``BUFx4_ASAP7_75t_L``
+   * - every output
+     - ``shift``
+     - 0 and 4.5 ns
+     - 5 fF
+
+The budgets are 40% of the period for inputs and 45% for outputs, and they
+are the specification's. Each delay counts from the clock's arrival at the
+register nearest the mean arrival of the top's own registers, at each corner
+(the insertion in the clock table), and not from the edge at the ``clk``
+pin. The walkers' registers are not part of that mean. For the chip this
+means that the parser may take up to 400 ps from the edge at its launching
+register to an input pin, and may change the input from 0 ps after that
+edge. The block leaves the action stage 450 ps from an output pin to its
+capturing register, and holds the output until after that edge. Both
+budgets stand only while the neighbours' registers are clocked together with
+the block's.
+``clk`` itself is also taken as driven by a ``BUFx4_ASAP7_75t_L``.
+
+The functional constraints hold ``scan_en`` low. In ``shift`` it is timed
+like the other inputs, at the shift clock under the 40% input budget
+(4.0 ns), along its whole tree to every scan enable, clock gate, SRAM
+enable and walker pin. That covers the switch between shift and capture,
+which ``scan_en`` makes with a whole shift cycle to settle.
+
+.. list-table:: Worst slack at the ports (t-signoff-3)
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Setup, SS
+     - Hold, FF
+   * - ``rst_n``
+     - ``func``
+     - +304.4 ps
+     - +24.2 ps
+   * - ``rx_valid``
+     - ``func``
+     - +266.1 ps
+     - +24.5 ps
+   * - ``rx_data``
+     - ``func``
+     - +200.5 ps
+     - +16.4 ps
+   * - ``tx_ready``
+     - ``func``
+     - +250.0 ps
+     - +23.5 ps
+   * - ``rx_ready``
+     - ``func``
+     - +331.4 ps
+     - +55.1 ps
+   * - ``tx_valid``
+     - ``func``
+     - +358.5 ps
+     - +54.3 ps
+   * - ``tx_data``
+     - ``func``
+     - +359.6 ps
+     - +45.0 ps
+   * - ``scan_out``
+     - ``func``
+     - +245.7 ps
+     - +43.7 ps
+   * - ``scan_en``
+     - ``shift``
+     - +4,894.8 ps
+     - +27.4 ps
+   * - ``scan_in``
+     - ``shift``
+     - +5,096.2 ps
+     - +125.5 ps
+   * - ``scan_out``
+     - ``shift``
+     - +5,195.7 ps
+     - +43.7 ps
+
+An input figure is the worst path from any pin of the group, read on the
+wires and constraints of t-signoff-3. The input paths end at the top's own
+port registers and the output paths start from them, except ``scan_en`` in
+``shift``, whose worst path ends at the ``scan_en`` pin of ``u_walker4``. No
+port path passes through a walker or an SRAM. The worst setup path of
+the whole top is +146.3 ps, inside the result merge from a queue read
+pointer to the tx register, and the worst hold path is +10.0 ps at FF,
+along the scan chain between two flops of the configuration decoder.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and the block has no reset
+synchronizer of its own. Its first registers sample the pin, and the pin
+is timed like any other input, so the chip must assert and release
+``rst_n`` in step with ``clk`` inside the 400 ps input budget. A reset that
+comes from an asynchronous source needs a synchronizer at the chip level.
+
+``rst_n`` must stay low for at least 8 rising edges of ``clk``. That covers
+the reset path inside the block, which is at most four registers deep, and
+the longest operation that a reset must cut, a rule read-modify-write of six
+edges. Reset takes effect from the first edge that samples ``rst_n`` low.
+From just after that edge ``rx_ready`` and ``tx_valid`` stay low until the
+reset has ended and every walker has swept its memories, so no transfer
+takes place in either direction. Contexts, credits, queues, a pending write
+flit, waits and the epoch are cleared, and keys and commands in flight are
+dropped without a result or response. The memories keep their contents
+through reset and are then swept, so the software must load the tree again
+after every reset. ``rx_ready`` rises 256 to 270 cycles after the first
+edge that samples ``rst_n`` high. The exact rules are in the interface
+document, section Reset.
+
+Scan
+----
+
+The block has full scan with 12 chains, shifted at 100 MHz with ``scan_en``
+high. Chain ``k`` runs from ``scan_in[k]`` through two chains of walker
+``k/2`` (rounded down), walker chains 0 and 1 for even ``k`` and 2 and 3 for
+odd ``k``, then through a segment of the top's own flops, and leaves through
+a buffer on ``scan_out[k]``. The memories are neither read nor written while
+``scan_en`` is high. In functional mode ``scan_out`` carries the chains'
+last flops and has no defined value. These flops have no reset, so in the
+four-state netlist simulation of run s-3 ``scan_out`` stays unknown after
+reset on 11 of the 12 chains. A chip-level check for unknown values should
+leave ``scan_out`` out in functional mode.
+
+Within a walker, chain ``i`` holds the ``i``-th quarter of its flops by
+height in master orientation, chain 0 at the south. Each chain runs east
+through the lower half of its band and back west through the upper half, in
+strips 8 um wide. The top's flops are cut into twelve segments by height,
+and the segments of the row-3 walkers' chains take the highest flops.
+
+.. list-table:: Chains (final netlists of w-signoff-6 and t-signoff-3)
+   :header-rows: 1
+
+   * - Chain
+     - Walker
+     - Walker flops
+     - Top flops
+     - Length
+     - Inverted at ``scan_out``
+   * - 0
+     - ``u_walker0``
+     - 885 + 886
+     - 367
+     - 2,138
+     - no
+   * - 1
+     - ``u_walker0``
+     - 886 + 886
+     - 367
+     - 2,139
+     - yes
+   * - 2
+     - ``u_walker1``
+     - 885 + 886
+     - 367
+     - 2,138
+     - no
+   * - 3
+     - ``u_walker1``
+     - 886 + 886
+     - 366
+     - 2,138
+     - no
+   * - 4
+     - ``u_walker2``
+     - 885 + 886
+     - 366
+     - 2,137
+     - yes
+   * - 5
+     - ``u_walker2``
+     - 886 + 886
+     - 367
+     - 2,139
+     - yes
+   * - 6
+     - ``u_walker3``
+     - 885 + 886
+     - 367
+     - 2,138
+     - no
+   * - 7
+     - ``u_walker3``
+     - 886 + 886
+     - 367
+     - 2,139
+     - yes
+   * - 8
+     - ``u_walker4``
+     - 885 + 886
+     - 367
+     - 2,138
+     - no
+   * - 9
+     - ``u_walker4``
+     - 886 + 886
+     - 366
+     - 2,138
+     - no
+   * - 10
+     - ``u_walker5``
+     - 885 + 886
+     - 366
+     - 2,137
+     - yes
+   * - 11
+     - ``u_walker5``
+     - 886 + 886
+     - 367
+     - 2,139
+     - yes
+
+The chains hold all 25,658 flops (3,543 in each walker and 4,400 in the
+top), and a full load takes 2,139 shift cycles, 21.4 us at 100 MHz.
+
+The scan flop (``SDFH``) has only a QN output, and every link of a chain
+runs from QN to the next SI with no other inverter, so each flop inverts
+once. The flop at place ``p`` from ``scan_in`` (``p`` = 1 for the first)
+takes the bit applied at ``scan_in`` inverted ``p - 1`` times, and holds it
+as the register's value. A bit appears at ``scan_out`` after exactly as
+many edges as the chain is long, inverted when that length is odd. The
+lengths and inversions come from ``scripts/scan_chains.py`` on the final
+netlists, and the scan shift simulation of run s-3 (``make
+walker-scan-shift top-scan-shift``) measured every chain against them.
+
+Power
+-----
+
+The block has one supply, ``VDD``, with ground ``VSS``. Its supply pins are
+the M9 straps of the top's mesh, which run north over the whole height of
+the die.
+
+.. list-table:: M9 supply pins (final DEF of t-signoff-3)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Centre x (um)
+   * - ``VDD``
+     - 55
+     - 1.6 um
+     - 4.696 + 8 k, k = 0 to 54
+   * - ``VSS``
+     - 55
+     - 1.6 um
+     - 8.696 + 8 k, k = 0 to 54
+
+The top's LEF holds only these straps. The final DEF also lists pin shapes
+of both nets on M1, M2, M6 and M8 at the die edges, where the grid's rails
+and straps end. They are not meant to be joined, and the chip should connect
+the M9 straps only.
+
+Bump map
+~~~~~~~~
+
+The static drop of the top was analysed for a VDD and a VSS bump on a 40 um
+pitch for each rail, which is the package assumption of this block. The two
+rails are offset by 20 um in both directions, and the array is centred on
+the die. Each bump sits on the centre of an M9 strap of its own net, and its
+16 um pad feeds that strap along its length at points 2 um apart (nine
+points for each bump), with an ideal supply at every point. The full list is
+``build/sukhona_fc/floorplan/bumps.csv``, which the floorplan script writes
+and ``flow/sukhona_fc/bump_sources.py`` turns into the sign-off sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - y (um)
+     - Bumps
+   * - ``VDD``
+     - 12.696 + 40 i, i = 0 to 10
+     - 18.37 + 40 j, j = 0 to 13
+     - 154
+   * - ``VSS``
+     - 32.696 + 40 i, i = 0 to 10
+     - 38.37 + 40 j, j = 0 to 12
+     - 143
+
+A sparser bump array, or bumps that do not land on straps of their own net,
+needs the top's drop analysed again.
+
+Current and drop
+~~~~~~~~~~~~~~~~
+
+Power is taken at SS, 0.63 V, with the activity of the sustained workload at
+750 M lookups/s. The SRAMs count at the specification's 4 mW for each
+256x64 and 6 mW for each 64x256 at full read rate, 64 mW a walker, on top of
+what their Liberty views give. Glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Current at 0.63 V
+     - Run
+   * - one walker
+     - 102.4 mW
+     - 162.5 mA
+     - w-signoff-6
+   * - top's own cells
+     - 8.6 mW
+     - 13.7 mA
+     - t-signoff-3
+   * - block
+     - 623.0 mW
+     - 989 mA
+     - t-signoff-3
+
+Of a walker's 102.4 mW, 98.0 mW is drawn by its SRAMs, the specification's
+64 mW plus 34.0 mW from their Liberty views. Where the Liberty figure
+models the same reads, that part is counted twice, and the block's power
+and drop are high by up to 34 mW a walker.
+
+The chip's two blocks thus draw about 1.98 A on each rail. The
+specification allows 2% of static drop on each rail, 12.6 mV, and the two
+levels' drops add, so we give 0.5% (3.15 mV) to the walker and 1.5%
+(9.45 mV) to the top. The top's analysis loads every walker with its own
+sign-off power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - walker, 0.5% allowed
+     - 0.367% (2.31 mV)
+     - 0.350% (2.21 mV)
+     - w-signoff-6
+   * - top, 1.5% allowed
+     - 1.452% (9.15 mV)
+     - 1.416% (8.92 mV)
+     - t-signoff-3
+   * - sum, 2% allowed
+     - 1.819%
+     - 1.766%
+     - ``make ir-total``, run s-3
+
+The worst points of the walker lie at an SRAM clock tap near its north
+edge, and those of the top at walker supply terminals, in ``u_walker2`` for
+``VDD`` and ``u_walker0`` for ``VSS``. The top's analysis draws each
+walker's current at the walker's M6 supply pins, and the sum takes both
+worst points as if they coincided. The analysis takes ideal supplies at the
+bumps, so the whole 2% is spent between the bumps and the cells. The drop
+of the package and of the chip's own supply above the bumps is not part of
+it.
+
+Corners and derates
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Use
+   * - SS
+     - 0.63 V, 100 C
+     - setup, power, static drop
+   * - TT
+     - 0.70 V, 25 C
+     - clock slew
+   * - FF
+     - 0.77 V, 0 C
+     - hold
+
+Every mode is timed at all three corners, with parasitics extracted from the
+routed layout. ASAP7 has one set of extraction rules, which serves every
+corner. Cell and net delays carry a 5% derate for on-chip variation, early
+and late. Both SRAMs have only a typical view (0.70 V, 25 C), which is used
+at every corner with a 10% derate instead. The clock uncertainty is 30 ps
+for setup and 8 ps for hold.
+
+Timing across the hierarchy
+---------------------------
+
+Each level signs off alone, the top with the walkers as their Liberty
+views. Flat timing (``make flat-timing``) reads both routed netlists with
+their extracted wires into one session, counts the top's port delays from
+the register that the top's own sign-off chose, and judges every path.
+These figures come from run s-3. The check sets aside 24 drivers that have
+no load and so no wires, the carry outputs of four full adders in each
+walker, and stops on any loaded driver without parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +96.6 ps
+     - +30.1 ps
+   * - ``func``
+     - FF
+     - +318.0 ps
+     - +10.0 ps
+   * - ``shift``
+     - SS
+     - +4,897.4 ps
+     - +30.1 ps
+   * - ``shift``
+     - FF
+     - +5,268.0 ps
+     - +10.0 ps
+
+The worst setup path at SS lies inside ``u_walker1``, in its node loop. Flat
+hold at FF equals the top's own +10.0 ps (t-signoff-3). Across the walker
+pins the worst setup path is +224.3 ps at SS, from the response valid
+register of ``u_walker2`` to its merge FIFO, and the worst hold path is
++29.4 ps at FF, from a response register of ``u_walker0`` to its merge
+FIFO.
+
+A timer that counts the output delays from the reference register itself,
+as the flat session does, finds less output slack than sign-off. Flat at FF,
+``scan_out[9]`` reads +318.0 ps against +359.3 ps in t-signoff-3, and a
+session of the top alone on the wires and constraints of t-signoff-3 reads
+it at +177.3 ps at SS against +245.7 ps. Its path starts at the spine
+register that is clocked earliest. The input paths agree with sign-off
+within 0.5 ps.
+
+Estimates
+---------
+
+The figures that rest on the SRAMs' typical-only views are estimates. These
+are every timing figure inside a walker (setup +49.2 ps at SS at its request
+pins and hold +12.5 ps at FF, w-signoff-6), the walker's Liberty views, and
+so every path of the top that passes through a walker, as well as the SRAM
+power and the static drop that follows from it. The top's port paths, and
+the port slacks above, do not touch an SRAM.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of both levels from their final
+databases into ``build/views/``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the walker, and the top with the walker merged in
+   * - LEF
+     - abstracts of the walker, with supply pins on M6 only, and of the top,
+       with supply pins on M9 only
+   * - Liberty
+     - timing models at SS, TT and FF, each written with one corner loaded,
+       the clock propagated and the wires extracted
+   * - netlist
+     - gate-level Verilog of both levels
+   * - SPEF
+     - one for each level, since one set of extraction rules serves every
+       corner
+   * - SDC
+     - one for each mode (``func``, ``shift``) and corner, as sign-off reads
+       it, naming the port reference register of that corner
+
+The walker keeps 280 ps behind its request and response pins, so the top's
+spine wiring has 720 ps, with a minimum input delay of 20 ps. These budgets
+are derived in the walker floorplan note, section Port budgets.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+``make views-compare`` times each Liberty model alone under the port
+constraints of its level's sign-off, mode ``func``, and sets its port
+slacks beside those of sign-off (w-signoff-6 and t-signoff-3). The table
+gives the range of the model's slack less sign-off's over every port, in
+ps. A positive figure means that the model is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - walker, SS
+     - -1.2 to +8.3
+     - -11.1 to -0.8
+     - -8.2 to -2.5
+     - -0.5 to +7.2
+   * - walker, TT
+     - +1.4 to +12.5
+     - -12.1 to -1.7
+     - -6.7 to +2.5
+     - -3.5 to +5.8
+   * - walker, FF
+     - +0.9 to +12.5
+     - -12.1 to -1.5
+     - -5.8 to +5.3
+     - -5.9 to +4.5
+   * - top, SS
+     - -46.1 to +0.4
+     - -11.7 to +1.4
+     - -6.6 to +1.8
+     - -2.6 to +6.1
+   * - top, TT
+     - -5.1 to +0.1
+     - -8.2 to +1.1
+     - -4.1 to +3.3
+     - -3.6 to +3.2
+   * - top, FF
+     - -3.7 to +0.1
+     - -6.3 to +0.7
+     - -2.6 to +4.4
+     - -4.4 to +2.5
+
+A model is at most 12.5 ps optimistic, on the walker's ``scan_in[0]`` at TT
+and FF, which has more than 470 ps of setup there. On the request inputs
+the walker model is at most 6.0 ps optimistic at SS, within their 49.2 ps
+of setup. The top's
+model is up to 46.1 ps pessimistic at SS on ``rx_data`` inputs that have
+about 300 ps of slack. Against the views' own extraction every model is
+within 9.2 ps of the layout.
+
+Open items
+----------
+
+Nothing fails: ``signoff/pending`` is empty. These weaknesses of the
+analysis remain, and none of them has a check:
+
+- Both SRAMs have only a typical view, so every timing figure that touches
+  a walker is an estimate.
+- The top's IR analysis draws each walker's current at the walker's supply
+  pins, not where its cells and SRAMs draw it.
+- The SRAM power may be counted twice in part, as Current and drop states.
+- The top's delay lines end 4 to 14 ps past their targets at SS, which the
+  flat figures above include.
+- Flat timing's annotation check does not see a walker net that reaches a
+  walker pin missing from the walker's SPEF, since the top's SPEF annotates
+  that net's driver.
