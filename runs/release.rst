@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 487d744. Run s-3 cloned that commit into an empty
+Release 1.0 is commit 487d744. The commits after it change only the
+README, the documents and these records. Run s-3 cloned that commit into an empty
 folder, with an empty ``build/``, and ran::
 
   make signoff SIGNOFF_FLAGS=--release
