@@ -7,6 +7,7 @@ include flow/sukhona_fc.mk
 include flow/scan_sim.mk
 include flow/own_checks.mk
 include flow/views.mk
+include eco/eco.mk
 include flow/triage.mk
 include murphi/model.mk
 
@@ -37,7 +38,7 @@ bench-walker:
 .PHONY: ci
 # The top's checks take the walker's views from its placed database, so that
 # CI stops at placement at both levels.
-ci: check-cases proofs bench-top bench-walker walker-ci walker-early
+ci: check-cases proofs bench-top bench-eco bench-walker walker-ci walker-early
 	$(MAKE) --no-print-directory top-check top-early WALKER_DB=$(WALKER_RESULTS)/3_place.odb
 
 # PROOFS
