@@ -136,7 +136,7 @@ eco-scan-shift:
 		WALKER_GATE_NETLIST=$(WALKER_SIGNOFF)/layout/final.v GATE_RUNS=$(ECO_CHECKS)/gate
 
 eco-four-state:
-	$(MAKE) --no-print-directory top-four-state TOP_GATE_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+	$(MAKE) --no-print-directory top-four-state TOP_GATE_NETLIST=$(ECO_SIGNOFF)/layout/final.v FOUR_STATE_TB=$(ECO_COPY)/tb/four_state_tb.sv \
 		WALKER_GATE_NETLIST=$(WALKER_SIGNOFF)/layout/final.v GATE_RUNS=$(ECO_CHECKS)/gate
 
 eco-flat-timing:

@@ -4,6 +4,7 @@ WALKER_GATE_NETLIST ?= $(SCAN_BUILD)/walker_placed.v
 TOP_GATE_NETLIST ?= $(SCAN_BUILD)/sukhona_fc_placed.v
 GATE_SRAM_MODELS := sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
 SIMULATION_SECONDS ?= 1800
+FOUR_STATE_TB ?= tb/four_state_tb.sv
 
 .PHONY: walker-scan-shift top-scan-shift top-four-state
 
@@ -73,11 +74,11 @@ top-four-state: $(TOP_GATE_NETLIST) $(WALKER_GATE_NETLIST) $(SCAN_BUILD)/cells/m
 	@rm -rf $(GATE_RUNS)/top_four_state
 	@mkdir -p $(GATE_RUNS)/top_four_state
 	@{ cat $(SCAN_BUILD)/cells/models.f; \
-		printf '%s\n' $(TOP_GATE_NETLIST) $(WALKER_GATE_NETLIST) $(GATE_SRAM_MODELS) tb/four_state_tb.sv; } \
+		printf '%s\n' $(TOP_GATE_NETLIST) $(WALKER_GATE_NETLIST) $(GATE_SRAM_MODELS) $(FOUR_STATE_TB); } \
 		> $(GATE_RUNS)/top_four_state/files.f
 	@timeout $(SIMULATION_SECONDS) $(call simulate_netlist,$(GATE_RUNS)/top_four_state/files.f,four_state_tb,,1) \
 		> $(GATE_RUNS)/top_four_state/run.log 2>&1; simulated=$$?; \
-	grep -E "^(after|rst_n|rx_ready|judged|not judged|scan_out|FOUR-STATE)" $(GATE_RUNS)/top_four_state/run.log | head -40; \
+	grep -E "^(after|rst_n|rx_ready|keys|judged|not judged|scan_out|FOUR-STATE)" $(GATE_RUNS)/top_four_state/run.log | head -40; \
 	grep -q "^FOUR-STATE PASS$$" $(GATE_RUNS)/top_four_state/run.log \
 		|| { grep -E "ERROR|Error|error" $(GATE_RUNS)/top_four_state/run.log | tail -5; \
 			echo "simulation ended with status $$simulated"; simulated=1; }; \
