@@ -108,9 +108,11 @@ set added [concat $logic $flops]
 # WINDOW
 # Each new cell starts at the mean place of the released pins on its nets,
 # which lies among the decoder and dispatcher cells that it joins. The fill
-# comes out of the box around those places and the retired cells, widened
-# until its free area holds four times the new cells' area, and every other
-# cell stays fixed.
+# comes out of the box around the decoder's and dispatcher's registers, those
+# places and the retired cells, so that the repair that follows can buffer
+# the new enables beside the dispatch and rx registers that they reach. The
+# box is widened until its free area holds four times the new cells' area,
+# and every other cell stays fixed.
 proc pin_mean {inst} {
   set xs {}
   set ys {}
@@ -153,7 +155,14 @@ foreach inst $added {
   set master [$inst getMaster]
   incr needed [expr {[$master getWidth] * [$master getHeight]}]
 }
-set corners [concat [dict values $places] $retired_places]
+set unit_places {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(config_decoder|dispatcher)\.} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend unit_places [centre $inst]
+  }
+}
+if {[llength $unit_places] == 0} { error "mask_eco.tcl: no register of the decoder or dispatcher" }
+set corners [concat [dict values $places] $retired_places $unit_places]
 set x_values [lmap point $corners { lindex $point 0 }]
 set y_values [lmap point $corners { lindex $point 1 }]
 set core [$block getCoreArea]
@@ -330,17 +339,8 @@ if {[tcl::mathfunc::max {*}$lengths_after] - [tcl::mathfunc::min {*}$lengths_aft
 }
 global_connect
 
-# REFILL
-# The window is filled again before routing, so that the router sees the
-# decaps' metal. Wide cells come first, in the threshold of their neighbours.
-set fill {}
-foreach threshold {L SL R} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill ${cell}_ASAP7_75t_$threshold
-  }
-}
-filler_placement -prefix ECO_FILL_ $fill
-global_connect
+# The window stays open for the repair stage, which buffers the new nets and
+# then fills every free site again.
 
 # ROUTING OF TOUCHED NETS
 set touched {}

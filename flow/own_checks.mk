@@ -60,8 +60,9 @@ top-signoff:
 
 FINAL_GATE_NETLISTS := WALKER_GATE_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
 	TOP_GATE_NETLIST=$(TOP_SIGNOFF)/layout/final.v GATE_RUNS=$(OWN_CHECKS)/gate
-SIGNOFF_STEPS := walker-final top-final walker-signoff top-signoff walker-scan-shift top-scan-shift \
-	top-four-state flat-timing ir-total targets macro-map-check views views-compare
+SIGNOFF_STEPS := walker-final top-final eco-final walker-signoff top-signoff eco-signoff eco-sinks walker-scan-shift top-scan-shift \
+	top-four-state flat-timing ir-total targets macro-map-check views views-compare eco-scan-shift \
+	eco-four-state eco-flat-timing eco-ir-total eco-targets eco-views eco-views-compare
 
 signoff:
 	@mkdir -p $(OWN_CHECKS)/logs
