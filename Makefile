@@ -24,7 +24,7 @@ check-cases:
 	rm -rf build/cases
 	mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py build/cases
-	diff -r tests/cases build/cases
+	diff -r -x eco_patterns.json tests/cases build/cases
 
 # FUNCTION
 .PHONY: bench-walker bench-top

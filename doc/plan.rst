@@ -413,3 +413,36 @@ both levels on routed layouts. The last changes before the freeze were
 armed at the first reset, which the walker's first gate simulation from
 random starts called for. Both are recorded in ``runs/``. From here on an RTL change needs a reason from a
 report, a review or a failing test, recorded in ``runs/`` with the change.
+
+Release 1.1: walker key mask
+----------------------------
+
+Release 1.0 is signed off, and its databases are the base of every later
+change. Release 1.1 lets software take one walker out of key service, for
+example one whose memories fail a check, while the other five keep
+classifying at five sixths of the rate. The command is opcode 5, the walker
+mask write, which the interface document specifies.
+
+- The decoder decodes opcode 5, holds the mask in six registers that reset
+  to ones, and queues the response like that of a read. The dispatcher ANDs
+  the walker credits with the mask for the key round robin and the key
+  credit flag, and reads keep the plain credits. The walker, the epoch
+  tracker and the merge do not change.
+- With one walker masked, the node ports of the other five bind, so the
+  rate is 5/6 of 750, 625 M lookups/s. Credits and the merge have room, as
+  for six walkers.
+- The change is made as a functional ECO on the top's released routed
+  database, so that ``rtl/``, ``tb/``, the constraints and the flow still
+  rebuild release 1.0 exactly. The RTL and bench changes are patches in
+  ``eco/``, which make applies to a copy under ``build/``. The patched RTL is
+  synthesised with the release's settings as the ECO's reference netlist.
+- The ECO's netlist edits come from a comparison of the released netlist
+  with the reference, by signature and structure, and reuse every released
+  net whose function is unchanged. The edits are placed in a window around
+  the decoder and dispatcher from which the fill is taken, with every other
+  cell fixed. The new registers hang on a leaf of the row-1 register tree
+  and join the shortest top scan segments, one to a segment.
+- The ECO has its own sign-off configuration with the locked top limits, a
+  ``[frozen]`` table that keeps ports, pins, pin order, outline, placement
+  and clock tree of the released top, and goals on the size of the change
+  and the masked throughput.

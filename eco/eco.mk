@@ -45,6 +45,10 @@ bench-eco: $(ECO_COPY)/.patched
 
 # NETLIST DIFFERENCE
 # The edits that turn the released netlist into one equal to the reference.
+# Random patterns seldom meet wide conditions such as a configuration tag
+# with opcode 5 at the rx head, so the comparison also takes the patterns of
+# tests/cases/eco_patterns.json, which are counterexamples of the
+# equivalence checker to earlier edits (see tools/README.rst).
 ECO_START := $(TOP_ECO_RESULTS)/6_final.odb
 ECO_EDITS ?= $(ECO_BUILD)/patch/edits.tcl
 
@@ -53,12 +57,14 @@ ECO_EDITS ?= $(ECO_BUILD)/patch/edits.tcl
 eco-patch: $(ECO_BUILD)/patch/edits.tcl
 
 $(ECO_BUILD)/stamps/patch: $(ECO_BUILD)/synth/sukhona_fc.v $(TOP_BUILD)/final.def FORCE
-	$(call content_stamp,$(ECO_BUILD)/synth/sukhona_fc.v $(TOP_BUILD)/final.v eco/netlist_patch.py)
+	$(call content_stamp,$(ECO_BUILD)/synth/sukhona_fc.v $(TOP_BUILD)/final.v eco/netlist_patch.py \
+		tests/cases/eco_patterns.json)
 
 $(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/stamps/patch
 	@mkdir -p $(@D)
 	python3 eco/netlist_patch.py --old $(TOP_BUILD)/final.v --reference $(ECO_BUILD)/synth/sukhona_fc.v \
 		--liberty $(SLOW_CELL_LIBS) $(WALKER_SLOW_LIB) --edits $@.new --report $(@D)/patch.json \
+		--seed 1 --assignments tests/cases/eco_patterns.json \
 		> $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
 	@cat $(@D)/patch.log
 	mv $@.new $@

@@ -63,6 +63,16 @@ foreach line [split [read [open $::env(EDITS)]] "\n"] {
 }
 source $::env(EDITS)
 
+# A connection that the edits name but the database does not take is only a
+# warning there, so every signal pin of a new cell is checked here.
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    if {[$iterm getNet] eq "NULL"} { error "mask_eco.tcl: [$inst getName]/[[$iterm getMTerm] getName] is on no net" }
+  }
+}
+
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $released [$inst getName]]} { lappend added $inst }
