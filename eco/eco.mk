@@ -134,7 +134,16 @@ ECO_VIEWS ?= $(ECO_BUILD)/views
 .PHONY: eco-signoff eco-sinks eco-scan-shift eco-four-state eco-flat-timing eco-ir-total eco-targets \
 	eco-views eco-views-compare
 
-eco-signoff:
+# The frozen check's exceptions are generated from the netlist difference and
+# committed, so the sign-off run first sees that they still match it.
+.PHONY: eco-except
+eco-except: $(ECO_BUILD)/patch/edits.tcl
+	python3 eco/frozen_except.py --patch $(ECO_BUILD)/patch/patch.json --out signoff/sukhona_fc_eco_frozen.toml
+
+eco-signoff: $(ECO_BUILD)/patch/edits.tcl
+	python3 eco/frozen_except.py --patch $(ECO_BUILD)/patch/patch.json --out $(ECO_BUILD)/frozen_except.toml
+	diff -u signoff/sukhona_fc_eco_frozen.toml $(ECO_BUILD)/frozen_except.toml \
+		|| { echo "eco-signoff: signoff/sukhona_fc_eco_frozen.toml is not that of the netlist difference"; exit 1; }
 	$(SIGNOFF) run signoff/sukhona_fc_eco.toml $(SIGNOFF_FLAGS)
 
 eco-scan-shift:
