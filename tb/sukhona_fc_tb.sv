@@ -15,6 +15,12 @@ module sukhona_fc_tb;
   localparam int RULE_WRITE_GAP = 4;   // cycles between rule writes to one walker
   localparam int RULE_WRITE_HOLD = 4;
 
+  // RULE READ TIMING
+  // Cycles from the take of a rule read to its response, with the rx register empty, no wait for the
+  // rule port and an idle output, as the release RTL gives them.
+  localparam int READ_LATENCY_NEAR = 9;
+  localparam int READ_LATENCY_FAR = 11;
+
   // FORMATS
   localparam logic [15:0] CONFIG_TAG = 16'hFFFF;
   localparam logic [3:0] OP_NODE_WRITE = 4'd1;
@@ -144,6 +150,7 @@ module sukhona_fc_tb;
     logic [31:0] order;
     logic        loads;       // a read that holds a context of its walker
     logic [2:0]  walker;
+    logic [31:0] due;         // edge after which a rule read must not meet an idle output
   } response_t;
 
   // CASE TABLES
@@ -218,6 +225,7 @@ module sukhona_fc_tb;
   int    hold_to;         // flits taken when the count stops
   int    hold_cycles;
   int    response_edges [int];
+  int    take_edges [2];
 
   // CLOCK
   initial begin
@@ -344,6 +352,7 @@ module sukhona_fc_tb;
     response.order = order_count;
     response.loads = 1'b0;
     response.walker = '0;
+    response.due = '0;
     responses.push_back(response);
   endfunction
 
@@ -441,6 +450,17 @@ module sukhona_fc_tb;
     advance_tag();
   endfunction
 
+  // A flit taken at edge t+2, after takes at t and t+1, shows that the flit of edge t left the rx
+  // register at t+1. A rule read among them is then timed from t.
+  function automatic void time_rule_read(int order, int taken);
+    foreach (responses[i]) begin
+      if (int'(responses[i].order) == order && responses[i].loads && responses[i].opcode == OP_RULE_READ
+          && responses[i].status == STATUS_DONE) begin
+        responses[i].due = 32'(taken + ((responses[i].walker < 3'd4) ? READ_LATENCY_NEAR : READ_LATENCY_FAR) + 1);
+      end
+    end
+  endfunction
+
   function automatic void take_flit();
     if (!offer_active) begin
       miss("a flit was taken while rx_valid was low");
@@ -452,6 +472,11 @@ module sukhona_fc_tb;
     offer_active = 1'b0;
     offer_taken = 1'b1;
     order_count++;
+    if (take_edges[0] == edge_count - 1 && take_edges[1] == edge_count - 2) begin
+      time_rule_read(order_count - 2, edge_count - 2);
+    end
+    take_edges[1] = take_edges[0];
+    take_edges[0] = edge_count;
     last_flit_edge = edge_count;
     if (first_accept_edge < 0) begin
       first_accept_edge = edge_count;
@@ -522,6 +547,7 @@ module sukhona_fc_tb;
 
   function automatic void take_response(logic [63:0] word);
     int found;
+    int overtaken;
     response_t response;
     found = -1;
     foreach (responses[i]) begin
@@ -543,6 +569,21 @@ module sukhona_fc_tb;
     end
     response = responses[found];
     responses.delete(found);
+
+    // Reads of one walker are granted in order unless one waits two cycles or more
+    overtaken = -1;
+    if (response.loads && response.opcode == OP_RULE_READ) begin
+      foreach (responses[i]) begin
+        if (overtaken < 0 && responses[i].loads && responses[i].opcode == OP_RULE_READ
+            && responses[i].walker == response.walker && responses[i].order < response.order) begin
+          overtaken = i;
+        end
+      end
+    end
+    rule_read_order : assert (overtaken < 0)
+      else miss($sformatf("rule read %h of walker %0d left ahead of rule read %h, which waited more than one cycle for the rule port",
+                          response.sequence_number, response.walker, responses[overtaken].sequence_number));
+
     response_edges[int'(word[47:40])] = edge_count;
     if (response.loads) begin
       walker_load[response.walker]--;
@@ -584,6 +625,23 @@ module sukhona_fc_tb;
     end
   endfunction
 
+  // A rule read waits at most one cycle for the rule port, because rule writes reach a walker at most
+  // one every four cycles and the low flit of the next write leaves a cycle free of reads. Once a timed
+  // read is due, its response is in the result queues, so the output must stay valid until it leaves.
+  // A later read of the same walker that leaves first is caught in take_response.
+  function automatic void check_rule_reads();
+    foreach (responses[i]) begin
+      if (responses[i].due != '0 && edge_count >= int'(responses[i].due)) begin
+        rule_read_wait : assert (tx_valid === 1'b1)
+          else begin
+            miss($sformatf("rule read %h of walker %0d waited more than one cycle for the rule port",
+                           responses[i].sequence_number, responses[i].walker));
+            responses[i].due = '0;
+          end
+      end
+    end
+  endfunction
+
   // The block need not clear within a reset shorter than the specified minimum, so the bench
   // must never apply one.
   function automatic void track_reset();
@@ -618,6 +676,7 @@ module sukhona_fc_tb;
   always @(posedge clk) begin
     edge_count++;
     check_ports();
+    check_rule_reads();
     if (started && tx_valid === 1'b1 && tx_ready === 1'b1) begin
       if (tx_data[63:48] == CONFIG_TAG) begin
         take_response(tx_data);
@@ -1967,6 +2026,7 @@ module sukhona_fc_tb;
     hold_valid = 1'b0;
     hold_data = '0;
     first_accept_edge = -1;
+    take_edges = '{-10, -10};
     results_count = 0;
     responses_count = 0;
     either_count = 0;
