@@ -18,6 +18,26 @@ sukhona_fc,setup_slack_ns,0.146338
 sukhona_fc,synth_cells,15894
 sukhona_fc,timed_endpoints,24130
 sukhona_fc,wire_length_um,290168
+sukhona_fc_eco,bench_lookup_latency_cycles,42
+sukhona_fc_eco,bench_mlookups_per_s,750
+sukhona_fc_eco,bench_mlookups_per_s_masked,625
+sukhona_fc_eco,bench_node_loop_cycles,4
+sukhona_fc_eco,bench_rule_write_gap_cycles,4
+sukhona_fc_eco,bench_rule_write_hold_cycles,4
+sukhona_fc_eco,bench_workload_end_ns,3917
+sukhona_fc_eco,bench_workload_start_ns,1517
+sukhona_fc_eco,cell_area_um2,3110.44
+sukhona_fc_eco,core_area_um2,247847
+sukhona_fc_eco,die_area_um2,247968
+sukhona_fc_eco,excepted_endpoints,24
+sukhona_fc_eco,exceptions,2
+sukhona_fc_eco,hold_slack_ns,0.010036
+sukhona_fc_eco,period_ns,1
+sukhona_fc_eco,power_mw,623.034
+sukhona_fc_eco,setup_slack_ns,0.140495
+sukhona_fc_eco,synth_cells,15952
+sukhona_fc_eco,timed_endpoints,24160
+sukhona_fc_eco,wire_length_um,292136
 walker,bench_lookup_latency_cycles,42
 walker,bench_mlookups_per_s,750
 walker,bench_node_loop_cycles,4
