@@ -164,8 +164,13 @@ eco-targets:
 	$(MAKE) --no-print-directory targets TOP_SIGNOFF=$(ECO_SIGNOFF)
 
 # HAND-OFF VIEWS OF THE 1.1 TOP
+# make views builds them beside those of release 1.0.
+ifndef ECO_VIEWS_ONLY
+views: eco-views
+endif
+
 eco-views: $(ECO_BUILD)/final.def
-	$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) VIEWS_TOP_DB=$(ECO_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory views ECO_VIEWS_ONLY=1 VIEWS=$(ECO_VIEWS) VIEWS_TOP_DB=$(ECO_RESULTS)/6_final.odb \
 		VIEWS_TOP_NETLIST=$(ECO_BUILD)/final.v VIEWS_TOP_GDS=$(ECO_BUILD)/final.gds
 
 eco-views-compare:
@@ -180,7 +185,7 @@ eco-sinks:
 	@sinks="$$(python3 -c "import json; print(' '.join(r['name'] for r in json.load(open('$(ECO_BUILD)/patch/patch.json'))['new_registers']))")"; \
 	for corner in SS FF; do \
 		LIBS="$$([ $$corner = SS ] && echo $(SLOW_CELL_LIBS) $(WALKER_SLOW_LIB) || echo $(FAST_CELL_LIBS) $(WALKER_FAST_LIB))" \
-			DB=$(ECO_RESULTS)/6_final.odb SDC=$(ECO_RESULTS)/6_final.sdc SPEF=$(ECO_SIGNOFF)/parasitics/$$corner.spef \
+			DB=$(ECO_RESULTS)/6_final.odb SDC=constraints/sukhona_fc_func.sdc SPEF=$(ECO_SIGNOFF)/parasitics/$$corner.spef \
 			CORNER_NAME=$$corner OUT=$(ECO_BUILD)/record/sinks_$$corner.txt SINKS="$$sinks" \
 			$(LAYOUT) eco/new_sinks.tcl > $(ECO_BUILD)/record/sinks_$$corner.log 2>&1 \
 			|| { tail -5 $(ECO_BUILD)/record/sinks_$$corner.log; exit 1; }; \

@@ -3,6 +3,7 @@
 # new register beside the credit counters that it steers.
 foreach library $::env(LIBS) { read_liberty $library }
 read_db $::env(DB)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
