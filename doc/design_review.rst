@@ -142,3 +142,103 @@ covers it. Rows 10 to 12 come from a second reading of the plan.
      - ``make ir-total`` on runs w-signoff-4 and t-signoff-2 (623.03 mW
        analysed against 8.52 mW of the top's logic and six walkers of
        102.42 mW; 1.78% on the worst rail)
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds the walker mask write, made as a functional ECO on the
+released top. The change was reviewed in the same way, from the
+requirements, the plan's description of the change, the interface document
+and the units that it touches. The cases came from ordinary operation,
+limits, mode changes and the budgets across the change. The plan was
+changed for each row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every free site of the released top holds filler or decap, and the ECO
+       keeps every released cell fixed, fill included. The six mask flops
+       and their gates find no legal site near their nets, so legalisation
+       fails or moves them far from the decoder and dispatcher.
+     - serious
+     - The fill is taken out of a window around the decoder and dispatcher,
+       the new cells are placed there with every other cell fixed, and the
+       window is filled again.
+     - the ECO's sign-off placement and frozen checks; the ECO's run record,
+       with the window and each new cell's distance from its nets
+   * - E2
+     - The top's twelve scan segments hold 366 and 367 flops, and the
+       floorplan check fails when two differ by more than one. Six new
+       flops in one segment make it 372 or 373 long.
+     - serious
+     - One new flop goes to each segment, the shortest segments first.
+     - ``make eco-targets`` on the ECO's layout; ``make eco-scan-shift``
+       through every chain of the ECO's netlist
+   * - E3
+     - The scan shift and four-state runs read the release's placed netlist,
+       which the ECO never rebuilds. A new flop whose SI stays on its old
+       net, or a mask register without its reset, passes both.
+     - serious
+     - Both runs read the ECO's final netlist, as steps of ``make signoff``
+       after the ECO.
+     - scan shift and four-state runs on the ECO's final netlist. Scan shift
+       was seen to fail on a netlist with one new flop left out of its
+       chain, and the four-state run, which sends keys after the sweep in
+       release 1.1, on one with a mask register without its reset
+       (``runs/eco_mask.rst``)
+   * - E4
+     - A ``[frozen]`` table that keeps placement and the clock tree fails on
+       every retired cell, on the fill taken out of the window and on the new
+       sinks, and the netlist and logic cannot be kept at all, because the
+       function changes.
+     - minor
+     - Ports, pins, pin order, outline, placement and clock tree are kept.
+       The retired cells and the new sinks are excepted, each group with its
+       reason. The check counts no fill cell and fails an exception that
+       matches no change, so the window's fill is not listed.
+     - the ECO's sign-off frozen check
+   * - E5
+     - The release bench sends opcode 5 with random data as a bad opcode. On
+       the ECO design that writes a random mask, and the bench's round-robin
+       prediction fails on the next key.
+     - minor
+     - The bench patch draws bad opcodes from 6 to 15, and its round-robin
+       prediction follows the mask.
+     - the ECO bench's bad-opcode and round-robin checks (the bench's mask
+       tests)
+   * - E6
+     - A new flop clocked from a walker's delay line, whose end arrives about
+       300 ps early at SS and 195 ps early at FF, misses hold into the credit
+       counters by about 100 ps at FF before repair.
+     - note
+     - The new flops hang on a leaf of the top's register tree below the
+       row-1 tap.
+     - the ECO's run record, with each new flop's leaf and its clock skew to
+       the credit counters at SS and FF (``make eco-sinks``)
+
+These cases of the change were worked through and found sound:
+
+- 625 M lookups/s with one walker masked, where the node read port binds
+  and neither the credits nor the merge do
+- the round robin with its pointer on a masked walker
+- a mask write at the head behind waiting keys, a waiting swap, a full
+  response queue or a pending low flit
+- the status 0 response as the point from which the mask is in force, and a
+  mask of zero
+- every enabled walker busy, and reset in mid-traffic
+- one AND gate added on paths with 146 ps of setup slack (the ECO came out
+  larger, 205 cells, because the released enables also serve unchanged
+  registers, and its worst path has +140.5 ps, as ``runs/eco_mask.rst``
+  gives)
+- the reference of each equivalence check
+
+A configuration of another name that includes the locked limits of the top
+was found to pass the lock check, so the ECO's configuration needs no
+locked file of its own and keeps its own goals.

@@ -132,7 +132,7 @@ A flit with tag ``16'hFFFF`` is a configuration flit.
    * - 71:64
      - sequence number
    * - 63:0
-     - data, for a write
+     - data, for a write or a walker mask write
 
 .. list-table:: Opcodes
    :header-rows: 1
@@ -152,7 +152,10 @@ A flit with tag ``16'hFFFF`` is a configuration flit.
    * - 4
      - rule read
      - one
-   * - other
+   * - 5
+     - walker mask write (release 1.1)
+     - one
+   * - 0, 6 to 15
      - bad opcode, nothing is done
      - one
 
@@ -179,14 +182,39 @@ returns status 3 and writes nothing:
   becomes pending.
 
 A status 3 response carries the opcode of the flit whose sequence number it
-carries. A key, a read or a bad opcode between the two flits of a write
-leaves the pending low flit pending.
+carries. A key, a read, a walker mask write or a bad opcode between the two
+flits of a write leaves the pending low flit pending.
 
 A read carries no data. It names one walker and returns 32 bits of that
 walker's copy of one node or rule: bits ``32*word+31`` to ``32*word`` of the
 128-bit object. A read with walker 6 or 7, or of node address 512 or above,
 returns status 2, reads nothing and takes no context. ``swap``, ``retired`` and half are ignored on
 a read, and a read leaves a pending low flit pending.
+
+Walker mask write
+~~~~~~~~~~~~~~~~~
+
+The walker mask write lets software take walkers out of key service and
+put them back, for example a walker whose memories fail a check. It is the
+change of release 1.1. Release 1.0 answered opcode 5 with status 1 (bad
+opcode) and changed nothing.
+
+The command is one flit. Data bits 5:0 are the key mask, and bit ``w`` set
+lets walker ``w`` take keys. Data bits 63:6, half, ``swap``, ``retired``
+and the walker, word and address fields are ignored. After reset all six bits are set.
+
+A mask write is handled in order at the head of the input, like a read. It
+waits at the head while the decoder's response queue is full, takes no
+context, and leaves a pending low flit pending, which completes with its
+high flit later as before. It returns one response with its sequence number
+and opcode 5:
+
+- status 0 once the mask is in force, so that every key taken at the head
+  after the mask flit sees it;
+- status 2 for a mask of zero, which changes nothing.
+
+How keys are dispatched under the mask is given in section Dispatch and
+order.
 
 ``swap`` and ``retired`` on a write
 -----------------------------------
@@ -369,28 +397,40 @@ Output word
    * - 1
      - bad opcode
    * - 2
-     - bad address or walker
+     - bad address or walker, or a key mask of zero
    * - 3
      - write flits out of order
 
 Dispatch and order
 ------------------
 
-The input is handled strictly in order. A key goes to one walker with a free
-context, picked round robin: after reset the pointer stands at walker 0, and
-after each dispatch of a key it moves to the walker after the one chosen.
-Reads do not move the pointer.
+The input is handled strictly in order. Keys are dispatched round robin
+over the walkers that the key mask enables. A key goes to the first walker
+at or after the pointer, counting up and from walker 5 round to walker 0,
+that is enabled and has a free context, and the pointer then moves to the
+walker after the one chosen. After reset the pointer stands at walker 0.
+Reads and mask writes do not move the pointer, and it may stand on a
+masked walker.
+
 Each walker has ``CONTEXTS`` (12) contexts. A key or a read takes one; it is
 given back when the result or read response leaves the result queue for the
-``tx`` register. A key waits at the head of the input until some walker has a
-free context, and a read until its own walker has one. A write goes to all
-six walkers at once and takes no context.
+``tx`` register. A key waits at the head of the input until some enabled
+walker has a free context, even while a masked walker has one, and a read
+waits until its own walker has one. A write goes to all six walkers at once
+and takes no context. Reads of any walker and the broadcast writes are
+served whatever the mask, so a masked walker's copy stays current and can
+be read. Keys dispatched before a mask write finish on their walker, return
+their results and count in their epoch as before.
+
+With all six bits of the key mask set, as after reset, dispatch is that of
+release 1.0.
 
 Results leave in any order between walkers, and in the order of completion
 within a walker, which need not be the order of dispatch. The order of a
 lookup result and a configuration response is free, except as stated below.
 
-Where requests meet:
+Where requests meet (every row that names a mask write is the change of
+release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +455,36 @@ Where requests meet:
    * - write, then a key
      - the write's response leaves before the key's result, because
        configuration responses go ahead of lookup results at the merge
+   * - mask write, then a key
+     - the key goes to a walker that the new mask enables, and the mask
+       write's response leaves before the key's result
+   * - key waiting at the head, then a mask write
+     - the key is dispatched under the old mask once a walker enabled by
+       that mask has a free context, and the mask write is taken after it
+   * - mask write between the two flits of a write
+     - the low flit stays pending and the mask write answers with its own
+       sequence number. The write completes with its high flit as before.
+   * - ``swap`` or ``retired`` write waiting at the head, then a mask write
+     - the mask write waits behind it and takes force after the write is
+       broadcast. A walker masked before the swap does not hold up the wait,
+       because its keys still finish.
+   * - mask write with the response queue full
+     - the mask write waits at the head, with nothing behind it taken, until
+       a response leaves. The old mask stays in force until then.
+   * - keys in flight on a walker, then a mask write that masks it
+     - they finish on that walker, return their results with their dispatch
+       epoch and count in that epoch. The order of those results and the
+       mask write's response is free. The walker takes no key after the
+       mask write.
+   * - mask write, then a read of a masked walker
+     - the read is served by that walker with one of its contexts, as on an
+       enabled walker
+   * - mask write, then a write
+     - the write goes to all six walkers, so a later read of a masked walker
+       returns the new contents
+   * - mask write, then a reset
+     - all six walkers are enabled again, and a mask write's response that
+       has not left is dropped, as section Reset gives
 
 A write's response is queued when the write is broadcast to the walkers.
 Every walker has then finished the write before any key taken after it
@@ -436,8 +506,12 @@ Timing at the ports
      - 43 cycles
    * - added latency for each further node visited
      - 4 cycles (the node visit loop)
-   * - sustained rate, trees eight deep, keys offered every cycle
+   * - sustained rate, trees eight deep, keys offered every cycle, all six
+       walkers enabled
      - 0.75 lookups a cycle, 750 M lookups/s
+   * - sustained rate, as above, one walker masked
+     - 0.625 lookups a cycle, 625 M lookups/s (the node read port of each
+       enabled walker binds)
    * - rule writes to one walker
      - at most one every four cycles
    * - lookup held back by configuration traffic to its walker
@@ -463,8 +537,8 @@ one before the reset: a flit taken there is dropped, and a word given there
 has been delivered. During reset:
 
 - all contexts, credits, queues, the pending low flit, waits and the epoch
-  (back to 0) are cleared, and keys and commands in flight are dropped
-  without a result or response;
+  (back to 0) are cleared, the key mask enables all six walkers again, and
+  keys and commands in flight are dropped without a result or response;
 - node and rule memories keep their contents. After reset each walker
   writes every node and every rule: node 0 becomes a leaf of row 0, every
   other node becomes zero (an inner node whose child is node 0), and every
