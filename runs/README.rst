@@ -408,6 +408,39 @@ sign-off run reports.
      - 0
      -
      - 88,854
+   * - e-edit-1
+     - top, release 1.1 ECO
+     - 456580b
+     - edits of an early netlist difference placed in a window around the new cells, repair stopped (DPL-0038, 22 sites short)
+     - -227.1 (before repair)
+     -
+     - +9.8
+     - 0
+     - 0
+     -
+     -
+   * - e-edit-2
+     - top, release 1.1 ECO
+     - cfa30b0
+     - same edits, window over the decoder and dispatcher registers; sign-off equiv failed on 194 registers and the workload on the final netlist
+     - +101.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     -
+     -
+   * - e-signoff-1
+     - top, release 1.1 ECO
+     - 97f307e
+     - whole sign-off of the ECO top, PASS, figures recorded
+     - +140.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 202,304
+     - 15,952
 
 The top's cell counts include its six walker instances. Records:
 
@@ -425,3 +458,4 @@ The top's cell counts include its six walker instances. Records:
 - ``closure.rst``: w-grt-5 to w-signoff-6, t-cts-3 to t-signoff-3, the
   flat timing stop of run s-2 and its fix
 - ``release.rst``: release 1.0, run s-3, with its verdicts and excerpts
+- ``eco_mask.rst``: the release 1.1 key mask ECO, e-edit-1 to e-signoff-1
