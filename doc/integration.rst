@@ -18,6 +18,10 @@ that run passed. Run s-3 gave the same sign-off figures as the sign-off runs
 w-signoff-6 (walker) and t-signoff-3 (top) on the layouts that it rebuilt.
 Each figure below names its run.
 
+Release 1.1 adds the walker mask write as a functional ECO on the top of
+release 1.0. What it changes is given in section Release 1.1 hand-off, and
+the sections before it describe release 1.0.
+
 Outline
 -------
 
@@ -839,3 +843,150 @@ analysis remain, and none of them has a check:
 - Flat timing's annotation check does not see a walker net that reaches a
   walker pin missing from the walker's SPEF, since the top's SPEF annotates
   that net's driver.
+
+Release 1.1 hand-off
+--------------------
+
+Release 1.1 adds one configuration command, the walker mask write (opcode
+5). With it software takes walkers out of key service, for example one
+whose memories fail a check, while the block goes on classifying on the
+others. The change is made as a functional ECO on the routed database of
+the top of release 1.0. The descriptions above hold for release 1.1 except
+where this section differs, and their figures are those of release 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+- The configuration decoder decodes opcode 5, holds the key mask in six
+  registers, which reset sets, and queues the command's response.
+- The dispatcher gates its key requests and its key-credit flag with the
+  mask. Reads keep the plain credits.
+- The epoch tracker, the result merge and the spine stage are unchanged.
+- The walker and its views are those of release 1.0 (w-signoff-6), and
+  serve both releases of the top.
+- The top keeps its ports, pins, pin order, outline and clock tree, and its
+  released cells keep their places. The ECO removes the cells that the
+  change retires, places the new cells in a window around the decoder and
+  dispatcher from which it has taken the fill, fills the window again and
+  routes only the nets that it has touched.
+- The new flops hang on a leaf of the top's register tree below the row-1
+  tap, not on a walker's delay line.
+
+The RTL, testbench and scripts of release 1.0 are unchanged, so its build is
+too. The RTL and testbench changes are patches in ``eco/``, which make
+applies to a copy under ``build/eco/``. ``make signoff`` then builds the 1.1
+top from the released top's final database, signs it off with its own
+configuration (``signoff/sukhona_fc_eco.toml``), which holds the top's
+limits, and runs the project's own checks on it (``eco-sinks``,
+``eco-scan-shift``, ``eco-four-state``, ``eco-flat-timing``,
+``eco-ir-total``, ``eco-targets``, ``eco-views`` and
+``eco-views-compare``). ``make eco-views`` writes the hand-off views of the
+1.1 top into ``build/eco/views/``, to be used with the walker's views of
+release 1.0.
+
+Mask command for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command is one configuration flit with tag ``16'hFFFF``, opcode 5 in
+bits 111:108, its sequence number in bits 71:64 and the key mask in bits
+5:0. Bit ``w`` set lets walker ``w`` take keys, and reset sets all six. The
+block returns one response with opcode 5, with status 0 once every key taken
+after the command sees the mask, or status 2 for a mask of zero, which
+leaves the mask as it was.
+
+A masked walker takes no new key, but it still takes every broadcast write
+and answers reads, so its copy of the tree stays current and can be read
+back while it is out of service. Keys already dispatched to it finish,
+return their results and count in their epoch, so a masked walker never
+holds up a ``swap`` or ``retired`` write. A mask write with the walker's bit
+set puts it back, and the tree need not be loaded again.
+
+Release 1.0 answered opcode 5 with status 1 (bad opcode) and kept every
+walker in key service. A mask write of all six bits changes nothing on
+either release, so its status tells software which release it drives.
+
+With trees eight deep the block sustains 750 M lookups/s with all six
+walkers enabled and 625 M lookups/s with one masked, because the node read
+port of each enabled walker binds. The exact rules are in the Sukhona-FC
+interface document, sections Walker mask write and Dispatch and order.
+
+Scan chains after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds 6 flops to the top and stitches them one to a segment, into
+the shortest segments first. The four segments of 366 flops (chains 3, 4, 9
+and 10) grow to 367, and those of chains 0 and 2 grow from 367 to 368. The
+chains then hold 25,664 flops, 4,406 of them in the top, and are 2,138 to
+2,139 flops long, so a full load takes 2,139 shift cycles. A chain that has
+grown by one flop changes its inversion at ``scan_out``, and chains 0, 1, 2,
+3, 5, 7, 9 and 11 are now inverted (odd length), chains 4, 6, 8 and 10 not. The
+lengths and inversions come from ``scripts/scan_chains.py`` on the ECO's
+final netlist, and ``make eco-scan-shift`` shifts every chain against them.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.1 come from run s-4 (release commit
+RELEASE_11_COMMIT), whose ECO top equals that of run e-signoff-1. Those of release 1.0
+are from run s-3, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - sign-off of the top
+     - SIGNOFF PASS
+     - RELEASE_11_VERDICT_SHORT
+   * - cells added and removed by the ECO
+     -
+     - 218 added, 135 removed
+   * - ECO window
+     -
+     - 203.4 to 241.2 um in x, 0 to 93.4 um in y
+   * - fill cells taken out of the window
+     -
+     - 13,706, refilled after the repair
+   * - nets routed again
+     -
+     - 634 (430 touched by the edits and the hook-up)
+   * - top cells placed
+     - 20,844
+     - 20,927
+   * - top setup, ``func``, SS
+     - +146.3 ps
+     - +140.5 ps
+   * - top hold, FF
+     - +10.0 ps
+     - +10.0 ps
+   * - top setup, ``shift``, SS
+     - +4,895 ps
+     - +4,892 ps
+   * - flat timing, setup at SS and hold at FF
+     - +96.6 ps, +10.0 ps
+     - +96.6 ps, +10.0 ps
+   * - new flops' clock against the credit counters, SS and FF
+     -
+     - -1.9 to +3.6 ps (SS), -1.9 to +2.5 ps (FF)
+   * - static IR drop of the top, ``VDD`` and ``VSS``
+     - 1.452%, 1.416%
+     - 1.452%, 1.416%
+   * - IR drop of both levels, ``VDD``
+     - 1.819%
+     - 1.819%
+   * - sustained lookups, all six walkers enabled
+     - 750 M/s
+     - 750 M/s
+   * - sustained lookups, one walker masked
+     -
+     - 625 M/s
+   * - idle lookup latency, far row and rows 1 and 2
+     - 42, 40 cycles
+     - 42, 40 cycles
+   * - block power, SS, workload
+     - 623.0 mW
+     - 623.0 mW
+
+Every timing figure that passes through a walker stays an estimate, as
+section Estimates gives.

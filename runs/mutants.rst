@@ -116,3 +116,31 @@ mutants, and the same five survive:
 The main bench alone gives both figures, which is what binds at a release.
 The walker's run (h_bench/walker_fn) caught 30 of 30 and 20 of 20, with #108
 of its own draw set aside by the sign-off command's rule for RAM pins.
+
+Rule read checks
+----------------
+
+The bench now checks the rule that hides #102 at the ports. A rule read
+whose take is followed by takes on the next two edges has left the rx
+register at once, so its response is due 9 cycles later from walkers 0 to
+3 and 11 from walkers 4 and 5 (the idle latencies of release 1.0), with one
+cycle allowed for a wait on the rule port. Past that the output must not go
+idle before the response leaves (``rule_read_wait``), and a later rule
+read of the same walker must not leave first (``rule_read_order``). All
+twelve runs pass on the release RTL.
+
+#102 alone still survives, because no legal input makes a rule read wait
+two cycles, as argued above. In scratch copies of the RTL, an arbiter that
+serves new reads ahead of waiting ones failed ``rule_read_order`` in the
+config, rule_port and protocol runs, where the release bench had passed
+all twelve, and an arbiter that holds a waiting read one cycle more failed
+``rule_read_wait`` in config, reset and rule_port. With the first of these,
+#102 also fails the response data check of rule_port.
+
+The release 1.1 bench (``eco/bench.patch``) on the patched RTL caught 27 of
+30 and 18 of 20, the same five survivors, all in the unchanged walker. Its
+draw placed no mutant in the mask logic. A draw with ``--seed 2`` caught 29
+of 30 and 20 of 20; its survivor, walker 0's rule address bit 5 stuck at 1,
+led to a config section that writes and reads objects one address bit apart
+in every bank, which fails on that mutant applied by hand. That draw was not
+run again after the change.
