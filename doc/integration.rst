@@ -927,7 +927,7 @@ Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of release 1.1 come from run s-4 (release commit
-RELEASE_11_COMMIT), whose ECO top equals that of run e-signoff-1. Those of release 1.0
+afcdcb7), whose ECO top equals that of run e-signoff-1. Those of release 1.0
 are from run s-3, as above.
 
 .. list-table::
@@ -938,7 +938,7 @@ are from run s-3, as above.
      - Release 1.1
    * - sign-off of the top
      - SIGNOFF PASS
-     - RELEASE_11_VERDICT_SHORT
+     - SIGNOFF PASS in e-signoff-1; s-4 not finished at this commit
    * - cells added and removed by the ECO
      -
      - 218 added, 135 removed
