@@ -938,7 +938,7 @@ are from run s-3, as above.
      - Release 1.1
    * - sign-off of the top
      - SIGNOFF PASS
-     - SIGNOFF PASS in e-signoff-1; s-4 not finished at this commit
+     - SIGNOFF PASS
    * - cells added and removed by the ECO
      -
      - 218 added, 135 removed

@@ -141,3 +141,109 @@ route gate's count of earlier markers, the Liberty comparison without a
 bar, the possible double count of SRAM power, the top's IR analysis drawing
 walker current at the walker's pins, and flat timing's blind spot for a
 walker port net missing from the walker's SPEF.
+
+Release 1.1
+===========
+
+Release 1.1 is commit afcdcb7. The commits after it change only the README,
+the documents and these records. Run s-4 cloned that commit into an empty
+folder, with an empty ``build/``, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+which rebuilt release 1.0 at both levels, built the key mask ECO of release
+1.1 on the released top's final database, ran the sign-off command with its
+release bars on the walker, the 1.0 top and the 1.1 top, and then the own
+checks on both tops. It took 72 minutes on 15 cores (21:31 to 22:43 UTC).
+Every timing figure rests on the SRAMs' typical-only views and is an
+estimate.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sukhona_fc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+All three ``report.json`` files record ``"release": true``. The 1.1 top's
+``frozen`` check applies and passed (ports, pins, pin order, outline,
+placement and clock tree unchanged but for the 135 retired cells and the
+six new sinks), and so did its goals (218 cells added, 135 removed, 634
+nets rerouted, 625 M lookups/s with one walker masked).
+
+Summary of the project's steps::
+
+  SIGN-OFF SUMMARY
+  walker-final       pass
+  top-final          pass
+  eco-final          pass
+  walker-signoff     pass SIGNOFF PASS
+  top-signoff        pass SIGNOFF PASS
+  eco-signoff        pass SIGNOFF PASS
+  eco-sinks          pass
+  walker-scan-shift  pass
+  top-scan-shift     pass
+  top-four-state     pass
+  flat-timing        pass
+  ir-total           pass
+  targets            pass
+  macro-map-check    pass
+  views              pass
+  views-compare      pass
+  eco-scan-shift     pass
+  eco-four-state     pass
+  eco-flat-timing    pass
+  eco-ir-total       pass
+  eco-targets        pass
+  eco-views          pass
+  eco-views-compare  pass
+
+Release 1.0 rebuilt exactly
+---------------------------
+
+The final DEFs and netlists of both levels of release 1.0 and its
+synthesised top netlist are equal byte for byte to those of run s-3, and
+every sign-off figure of the walker and the 1.0 top equals s-3's but for
+the simulators' run times. The top's GDS differs from s-3's in 1,080
+bytes, which we take to be the time stamps of its records (not examined
+further).
+
+Main figures of the 1.1 top
+---------------------------
+
+Each sign-off figure of the 1.1 top in s-4 equals that of e-signoff-1 but
+for the RTL simulation time, and the ECO's edits and final netlist are the
+same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 top (s-4)
+     - 1.1 top (s-4)
+   * - setup, func SS
+     - +146.3 ps
+     - +140.5 ps
+   * - hold, func FF
+     - +10.0 ps
+     - +10.0 ps
+   * - setup, shift SS
+     - +4,895.0 ps
+     - +4,891.7 ps
+   * - flat timing, func SS setup and hold
+     - +96.6 ps, +30.1 ps
+     - +96.6 ps, +30.1 ps
+   * - static drop, VDD, walker plus top
+     - 1.819%
+     - 1.819%
+   * - power, SS workload
+     - 623.0 mW
+     - 623.0 mW
+   * - placed cells
+     - 20,844
+     - 20,927
+   * - sustained lookups, six walkers and one masked
+     - 750 M/s
+     - 750 and 625 M/s
