@@ -441,6 +441,17 @@ sign-off run reports.
      - 0
      - 202,304
      - 15,952
+   * - s-4
+     - all three
+     - afcdcb7
+     - make signoff with the release bars from a clean checkout, release 1.1, PASS for the walker, the 1.0 top and the 1.1 top and every own check
+     - walker +49.2, top +146.3, 1.1 top +140.5
+     - 0
+     - walker +12.5, tops +10.0
+     - 0
+     - 0
+     -
+     - 88,854 and 88,912
 
 The top's cell counts include its six walker instances. Records:
 
@@ -457,5 +468,6 @@ The top's cell counts include its six walker instances. Records:
   end-to-end run s-1
 - ``closure.rst``: w-grt-5 to w-signoff-6, t-cts-3 to t-signoff-3, the
   flat timing stop of run s-2 and its fix
-- ``release.rst``: release 1.0, run s-3, with its verdicts and excerpts
+- ``release.rst``: release 1.0 (run s-3) and release 1.1 (run s-4), with
+  their verdicts and excerpts
 - ``eco_mask.rst``: the release 1.1 key mask ECO, e-edit-1 to e-signoff-1
