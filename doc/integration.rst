@@ -880,7 +880,7 @@ configuration (``signoff/sukhona_fc_eco.toml``), which holds the top's
 limits, and runs the project's own checks on it (``eco-sinks``,
 ``eco-scan-shift``, ``eco-four-state``, ``eco-flat-timing``,
 ``eco-ir-total``, ``eco-targets``, ``eco-views`` and
-``eco-views-compare``). ``make eco-views`` writes the hand-off views of the
+``eco-views-compare``). ``make views`` and ``make eco-views`` write the hand-off views of the
 1.1 top into ``build/eco/views/``, to be used with the walker's views of
 release 1.0.
 
