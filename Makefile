@@ -34,12 +34,27 @@ bench-top:
 bench-walker:
 	$(SIGNOFF) run signoff/walker.toml --only lock,design,bench,coverage,mutants --out build/ci/bench_walker
 
+# The 1.1 GHz grade runs the 1.1 bench at its own clock. Coverage and mutants
+# stay with the 1.1 top, which has the same RTL.
+.PHONY: bench-1100
+bench-1100: build/eco/copy/.patched
+	$(SIGNOFF) run signoff/walker_1100.toml --only lock,design,bench --out build/ci/bench_walker_1100
+	$(SIGNOFF) run signoff/sukhona_fc_1100.toml --only lock,design,bench --out build/ci/bench_top_1100
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 # The top's checks take the walker's views from its placed database, so that
 # CI stops at placement at both levels.
-ci: check-cases proofs bench-top bench-eco bench-walker walker-ci walker-early
+ci: check-cases proofs bench-top bench-eco bench-walker bench-1100 walker-ci walker-early
 	$(MAKE) --no-print-directory top-check top-early WALKER_DB=$(WALKER_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory ci-1100
+
+# The 1.1 GHz walker through placement, and the grade's top on its
+# synthesized netlist.
+.PHONY: ci-1100
+ci-1100:
+	$(MAKE) --no-print-directory walker-ci walker-early GRADE=1100
+	$(MAKE) --no-print-directory top-early-netlist GRADE=1100 WALKER_DB=build/walker_1100/results/asap7/walker/base/3_place.odb
 
 # PROOFS
 .PHONY: proofs

@@ -165,12 +165,8 @@ eco-targets:
 
 # HAND-OFF VIEWS OF THE 1.1 TOP
 # make views builds them beside those of release 1.0.
-ifndef ECO_VIEWS_ONLY
-views: eco-views
-endif
-
 eco-views: $(ECO_BUILD)/final.def
-	$(MAKE) --no-print-directory views ECO_VIEWS_ONLY=1 VIEWS=$(ECO_VIEWS) VIEWS_TOP_DB=$(ECO_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory level-views VIEWS=$(ECO_VIEWS) VIEWS_TOP_DB=$(ECO_RESULTS)/6_final.odb \
 		VIEWS_TOP_NETLIST=$(ECO_BUILD)/final.v VIEWS_TOP_GDS=$(ECO_BUILD)/final.gds
 
 eco-views-compare:

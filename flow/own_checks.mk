@@ -1,8 +1,8 @@
 SIGNOFF ?= signoff
 SIGNOFF_RUNS ?= build/signoff
-WALKER_SIGNOFF ?= $(SIGNOFF_RUNS)/walker
-TOP_SIGNOFF ?= $(SIGNOFF_RUNS)/sukhona_fc
-OWN_CHECKS ?= build/own_checks
+WALKER_SIGNOFF ?= $(SIGNOFF_RUNS)/walker$(GRADE_SUFFIX)
+TOP_SIGNOFF ?= $(SIGNOFF_RUNS)/sukhona_fc$(GRADE_SUFFIX)
+OWN_CHECKS ?= build/own_checks$(GRADE_SUFFIX)
 
 .PHONY: flat-timing ir-total targets walker-signoff top-signoff signoff
 
@@ -15,7 +15,7 @@ flat-timing:
 	@mkdir -p $(FLAT_TIMING)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 		log=$(FLAT_TIMING)/$$mode.$$corner.log; \
-		MODE=$$mode CORNER_NAME=$$corner SDC=constraints/sukhona_fc_$$mode.sdc \
+		MODE=$$mode CORNER_NAME=$$corner SDC=$(TOP_CONSTRAINTS)_$$mode.sdc \
 			LIBS="$$([ $$corner = SS ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
 			TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v WALKER_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
 			TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef WALKER_SPEF=$(WALKER_SIGNOFF)/parasitics/$$corner.spef \
@@ -34,11 +34,11 @@ ir-total:
 # on the layouts that were signed off.
 targets:
 	@status=0; \
-	python3 scripts/check_floorplan.py --config flow/walker/config.mk \
+	python3 scripts/check_floorplan.py --config flow/walker/config.mk $(WALKER_GRADE_SETTINGS) \
 		--floorplan $(WALKER_BUILD)/floorplan.def --placed $(WALKER_SIGNOFF)/layout/final.def \
 		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(MACRO_LEFS) || status=1; \
 	python3 scripts/check_floorplan.py --level top \
-		--config flow/sukhona_fc/config.mk $(TOP_BUILD)/floorplan/floorplan.mk \
+		--config flow/sukhona_fc/config.mk $(TOP_GRADE_SETTINGS) $(TOP_BUILD)/floorplan/floorplan.mk \
 		--floorplan $(TOP_BUILD)/floorplan.def --placed $(TOP_SIGNOFF)/layout/final.def \
 		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(WALKER_LEF) || status=1; \
 	python3 scripts/slvt_share.py walker=$(WALKER_SIGNOFF)/layout/final.def \
@@ -53,27 +53,59 @@ targets:
 SIGNOFF_FLAGS ?=
 
 walker-signoff:
-	$(SIGNOFF) run signoff/walker.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(WALKER_CONFIG) $(SIGNOFF_FLAGS)
 
 top-signoff:
-	$(SIGNOFF) run signoff/sukhona_fc.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(TOP_CONFIG) $(SIGNOFF_FLAGS)
 
 FINAL_GATE_NETLISTS := WALKER_GATE_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
 	TOP_GATE_NETLIST=$(TOP_SIGNOFF)/layout/final.v GATE_RUNS=$(OWN_CHECKS)/gate
-SIGNOFF_STEPS := walker-final top-final eco-final walker-signoff top-signoff eco-signoff eco-sinks walker-scan-shift top-scan-shift \
-	top-four-state flat-timing ir-total targets macro-map-check views views-compare eco-scan-shift \
-	eco-four-state eco-flat-timing eco-ir-total eco-targets eco-views eco-views-compare
 
-signoff:
+# The 1.0 GHz grade holds the 1.1 ECO top as well.
+SIGNOFF_STEPS_1000 := walker-final top-final eco-final walker-signoff top-signoff eco-signoff eco-sinks \
+	walker-scan-shift top-scan-shift top-four-state flat-timing ir-total targets macro-map-check level-views \
+	views-compare eco-scan-shift eco-four-state eco-flat-timing eco-ir-total eco-targets eco-views \
+	eco-views-compare
+SIGNOFF_STEPS_1100 := walker-final top-final walker-signoff top-signoff walker-scan-shift top-scan-shift \
+	top-four-state flat-timing ir-total targets macro-map-check level-views views-compare
+GRADE_NAME := $(or $(GRADE),1000)
+
+.PHONY: grade-signoff signoff-1000 signoff-1100
+
+# One grade: every step runs even where an earlier one failed, and the
+# grade's summary gives each step's result and a level's verdict.
+grade-signoff:
 	@mkdir -p $(OWN_CHECKS)/logs
 	@rm -f $(OWN_CHECKS)/summary
-	@for step in $(SIGNOFF_STEPS); do \
+	@for step in $(SIGNOFF_STEPS_$(GRADE_NAME)); do \
 		log=$(OWN_CHECKS)/logs/$$step.log; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step $(FINAL_GATE_NETLISTS) 2>&1 | tee $$log; \
 		result=$${PIPESTATUS[0]}; \
 		verdict=$$(grep -o "^SIGNOFF [A-Z]*" $$log | tail -1); \
-		printf '%-18s %s %s\n' $$step "$$([ $$result = 0 ] && echo pass || echo FAIL)" "$$verdict" \
-			>> $(OWN_CHECKS)/summary; \
+		printf '%-5s %-18s %s %s\n' $(GRADE_NAME) $$step "$$([ $$result = 0 ] && echo pass || echo FAIL)" \
+			"$$verdict" >> $(OWN_CHECKS)/summary; \
 	done
-	@echo "SIGN-OFF SUMMARY"; cat $(OWN_CHECKS)/summary
+	@echo "SIGN-OFF SUMMARY, GRADE $(GRADE_NAME)"; cat $(OWN_CHECKS)/summary
 	@! grep -q FAIL $(OWN_CHECKS)/summary
+
+signoff-1000:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grade-signoff
+
+signoff-1100:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grade-signoff GRADE=1100
+
+# Both grades, then every level's verdict from its report.
+SIGNOFF_LEVELS := walker sukhona_fc sukhona_fc_eco walker_1100 sukhona_fc_1100
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-1000 || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-1100 || status=1; \
+	echo "SIGN-OFF SUMMARY"; cat build/own_checks/summary build/own_checks_1100/summary; \
+	echo "LEVELS"; \
+	for level in $(SIGNOFF_LEVELS); do \
+		printf '%-16s %s\n' $$level "$$(python3 -c "import json, sys; \
+			report = json.load(open(sys.argv[1])); print(report['verdict'], 'release' if report.get('release') else '')" \
+			$(SIGNOFF_RUNS)/$$level/report.json 2>/dev/null || echo 'no report')"; \
+	done; \
+	[ $$status = 0 ]

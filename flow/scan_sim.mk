@@ -1,10 +1,11 @@
-SCAN_BUILD := build/scansim
+SCAN_BUILD := build/scansim$(GRADE_SUFFIX)
 GATE_RUNS ?= $(SCAN_BUILD)/runs
 WALKER_GATE_NETLIST ?= $(SCAN_BUILD)/walker_placed.v
 TOP_GATE_NETLIST ?= $(SCAN_BUILD)/sukhona_fc_placed.v
 GATE_SRAM_MODELS := sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
 SIMULATION_SECONDS ?= 1800
-FOUR_STATE_TB ?= tb/four_state_tb.sv
+# A grade builds the top of release 1.1, so it takes that release's bench.
+FOUR_STATE_TB ?= $(if $(GRADE),build/eco/copy/tb/four_state_tb.sv,tb/four_state_tb.sv)
 
 .PHONY: walker-scan-shift top-scan-shift top-four-state
 
@@ -70,7 +71,7 @@ top-scan-shift: $(TOP_GATE_NETLIST) $(WALKER_GATE_NETLIST) $(SCAN_BUILD)/cells/m
 # FOUR-STATE NETLIST RUN
 # Reset at its minimum length from an unknown state, then the memory sweep.
 # The control outputs are judged, and tx_data and scan_out are left out.
-top-four-state: $(TOP_GATE_NETLIST) $(WALKER_GATE_NETLIST) $(SCAN_BUILD)/cells/models.f
+top-four-state: $(TOP_GATE_NETLIST) $(WALKER_GATE_NETLIST) $(SCAN_BUILD)/cells/models.f $(TOP_PATCHED)
 	@rm -rf $(GATE_RUNS)/top_four_state
 	@mkdir -p $(GATE_RUNS)/top_four_state
 	@{ cat $(SCAN_BUILD)/cells/models.f; \

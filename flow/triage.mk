@@ -1,9 +1,9 @@
 SIGNOFF_RUNS ?= build/signoff
-TRIAGE_RUNS ?= $(SIGNOFF_RUNS)/walker $(SIGNOFF_RUNS)/sukhona_fc
+TRIAGE_RUNS ?= $(SIGNOFF_RUNS)/walker$(GRADE_SUFFIX) $(SIGNOFF_RUNS)/sukhona_fc$(GRADE_SUFFIX)
 TRIAGE_OPTIONS ?=
-MAP_BUILD ?= build/macro_map
-MAP_WALKER_DEF ?= build/walker/final.def
-MAP_TOP_DEF ?= build/sukhona_fc/final.def
+MAP_BUILD ?= build/macro_map$(GRADE_SUFFIX)
+MAP_WALKER_DEF ?= $(WALKER_BUILD)/final.def
+MAP_TOP_DEF ?= $(TOP_BUILD)/final.def
 MACRO_MAP ?= $(MAP_BUILD)/macro_map.rst
 
 .PHONY: triage macro-map macro-map-check

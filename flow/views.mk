@@ -1,20 +1,20 @@
-VIEWS := build/views
+VIEWS := build/views$(GRADE_SUFFIX)
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
 # FINAL DATABASES
-VIEWS_WALKER_DB ?= build/walker/results/asap7/walker/eco/6_final.odb
-VIEWS_WALKER_NETLIST ?= build/walker/final.v
-VIEWS_WALKER_GDS ?= build/walker/final.gds
-VIEWS_TOP_DB ?= build/sukhona_fc/results/asap7/sukhona_fc/eco/6_final.odb
-VIEWS_TOP_NETLIST ?= build/sukhona_fc/final.v
-VIEWS_TOP_GDS ?= build/sukhona_fc/final.gds
-VIEWS_WALKER_INSERTION ?= build/walker/reports/clock_insertion.json
+VIEWS_WALKER_DB ?= $(WALKER_BUILD)/results/asap7/walker/eco/6_final.odb
+VIEWS_WALKER_NETLIST ?= $(WALKER_BUILD)/final.v
+VIEWS_WALKER_GDS ?= $(WALKER_BUILD)/final.gds
+VIEWS_TOP_DB ?= $(TOP_BUILD)/results/asap7/sukhona_fc/eco/6_final.odb
+VIEWS_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+VIEWS_TOP_GDS ?= $(TOP_BUILD)/final.gds
+VIEWS_WALKER_INSERTION ?= $(WALKER_BUILD)/reports/clock_insertion.json
 
 # The timing models leave the driving cell out, because the model would count
 # it into every arc from the clock pin.
-VIEWS_WALKER_SDC ?= constraints/walker_views.sdc
-VIEWS_TOP_SDC ?= constraints/sukhona_fc_views.sdc
+VIEWS_WALKER_SDC ?= $(WALKER_CONSTRAINTS)_views.sdc
+VIEWS_TOP_SDC ?= $(TOP_CONSTRAINTS)_views.sdc
 
 WALKER_VIEWS_OUT := $(VIEWS)/walker
 TOP_VIEWS_OUT := $(VIEWS)/sukhona_fc
@@ -27,9 +27,14 @@ TOP_HANDOFF := $(addprefix $(TOP_VIEWS_OUT)/sukhona_fc,.gds .lef .v .spef \
 view_session = @mkdir -p $(dir $(2)); $(3) FLOW_HOME=$(FLOW_HOME) $(LAYOUT) $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }
 
-.PHONY: views views-compare
+.PHONY: views level-views views-compare
 
-views: $(WALKER_HANDOFF) $(TOP_HANDOFF)
+# Both grades, each in its own folder, and the 1.1 top beside release 1.0.
+views:
+	$(MAKE) --no-print-directory level-views eco-views
+	$(MAKE) --no-print-directory level-views GRADE=1100
+
+level-views: $(WALKER_HANDOFF) $(TOP_HANDOFF)
 	python3 scripts/check_abstract.py --walker $(WALKER_VIEWS_OUT)/walker.lef --top $(TOP_VIEWS_OUT)/sukhona_fc.lef
 	@ls -l $(WALKER_HANDOFF) $(TOP_HANDOFF)
 
@@ -75,14 +80,14 @@ $(TOP_VIEWS_OUT)/sukhona_fc.spef: $(VIEWS_TOP_DB) $(WALKER_VIEWS_OUT)/walker_SS.
 # TIMING MODELS
 # One corner a session, clock propagated, extracted wires. The top's model
 # takes each walker by the walker's model at the same corner.
-$(WALKER_VIEWS_OUT)/walker_%.lib: $(WALKER_VIEWS_OUT)/walker.spef $(VIEWS_WALKER_SDC) constraints/walker.sdc \
+$(WALKER_VIEWS_OUT)/walker_%.lib: $(WALKER_VIEWS_OUT)/walker.spef $(VIEWS_WALKER_SDC) $(WALKER_CONSTRAINTS).sdc \
 		flow/views/timing_model.tcl
 	$(call view_session,flow/views/timing_model.tcl,$(WALKER_VIEWS_OUT)/logs/lib_$*.log,\
 		LIBS="$(call asap7_cells,$*) $(MACRO_LIBS)" DB=$(VIEWS_WALKER_DB) SPEF=$< SDC=$(VIEWS_WALKER_SDC) \
 		CELL=walker LIBRARY=walker_$* VIEW=$@)
 
 $(TOP_VIEWS_OUT)/sukhona_fc_%.lib: $(TOP_VIEWS_OUT)/sukhona_fc.spef $(WALKER_VIEWS_OUT)/walker_%.lib \
-		$(VIEWS_TOP_SDC) constraints/sukhona_fc.sdc flow/views/timing_model.tcl
+		$(VIEWS_TOP_SDC) $(TOP_CONSTRAINTS).sdc flow/views/timing_model.tcl
 	$(call view_session,flow/views/timing_model.tcl,$(TOP_VIEWS_OUT)/logs/lib_$*.log,\
 		LIBS="$(call asap7_cells,$*) $(WALKER_VIEWS_OUT)/walker_$*.lib" DB=$(VIEWS_TOP_DB) SPEF=$< \
 		SDC=$(VIEWS_TOP_SDC) CELL=sukhona_fc LIBRARY=sukhona_fc_$* VIEW=$@)
@@ -93,18 +98,18 @@ $(TOP_VIEWS_OUT)/sukhona_fc_%.lib: $(TOP_VIEWS_OUT)/sukhona_fc.spef $(WALKER_VIE
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(firstword $(subst _, ,$(1)))
 
-$(WALKER_VIEWS_OUT)/walker_%.sdc: $(WALKER_VIEWS_OUT)/walker.spef constraints/walker.sdc \
-		constraints/walker_func.sdc constraints/walker_shift.sdc flow/views/constraints.tcl
+$(WALKER_VIEWS_OUT)/walker_%.sdc: $(WALKER_VIEWS_OUT)/walker.spef $(WALKER_CONSTRAINTS).sdc \
+		$(WALKER_CONSTRAINTS)_func.sdc $(WALKER_CONSTRAINTS)_shift.sdc flow/views/constraints.tcl
 	$(call view_session,flow/views/constraints.tcl,$(WALKER_VIEWS_OUT)/logs/sdc_$*.log,\
 		LIBS="$(call asap7_cells,$(call view_corner,$*)) $(MACRO_LIBS)" DB=$(VIEWS_WALKER_DB) SPEF=$< \
-		SDC=constraints/walker_$(call view_mode,$*).sdc OUT=$@)
+		SDC=$(WALKER_CONSTRAINTS)_$(call view_mode,$*).sdc OUT=$@)
 
 $(TOP_VIEWS_OUT)/sukhona_fc_%.sdc: $(TOP_VIEWS_OUT)/sukhona_fc.spef \
-		$(foreach corner,$(VIEW_CORNERS),$(WALKER_VIEWS_OUT)/walker_$(corner).lib) constraints/sukhona_fc.sdc \
-		constraints/sukhona_fc_func.sdc constraints/sukhona_fc_shift.sdc flow/views/constraints.tcl
+		$(foreach corner,$(VIEW_CORNERS),$(WALKER_VIEWS_OUT)/walker_$(corner).lib) $(TOP_CONSTRAINTS).sdc \
+		$(TOP_CONSTRAINTS)_func.sdc $(TOP_CONSTRAINTS)_shift.sdc flow/views/constraints.tcl
 	$(call view_session,flow/views/constraints.tcl,$(TOP_VIEWS_OUT)/logs/sdc_$*.log,\
 		LIBS="$(call asap7_cells,$(call view_corner,$*)) $(WALKER_VIEWS_OUT)/walker_$(call view_corner,$*).lib" \
-		DB=$(VIEWS_TOP_DB) SPEF=$< SDC=constraints/sukhona_fc_$(call view_mode,$*).sdc OUT=$@)
+		DB=$(VIEWS_TOP_DB) SPEF=$< SDC=$(TOP_CONSTRAINTS)_$(call view_mode,$*).sdc OUT=$@)
 
 # LIBERTY AGAINST SIGN-OFF
 # Each model is timed alone under the port constraints that sign-off wrote
@@ -112,8 +117,6 @@ $(TOP_VIEWS_OUT)/sukhona_fc_%.sdc: $(TOP_VIEWS_OUT)/sukhona_fc.spef \
 # beside sign-off's. The layout is timed the same way twice, on sign-off's
 # wires and on the extraction that the models were written from, which
 # tells the session's own share of a difference from the extraction's.
-WALKER_SIGNOFF ?= build/signoff/walker
-TOP_SIGNOFF ?= build/signoff/sukhona_fc
 COMPARE := $(VIEWS)/compare
 
 # Each level's sign-off read its own libraries: the SRAMs' views at the

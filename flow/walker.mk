@@ -2,21 +2,30 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 include flow/asap7.mk
+include flow/grade.mk
 include tools/tools.mk
 
-WALKER_BUILD := build/walker
+WALKER_BUILD := build/walker$(GRADE_SUFFIX)
 WALKER_RESULTS := $(WALKER_BUILD)/results/asap7/walker/base
 WALKER_UNITS ?= $(addprefix rtl/,walker.sv context_store.sv node_loop.sv cut_unit.sv \
 	rule_stage.sv rule_compare.sv write_port.sv sram_256x64.sv sram_64x256.sv clock_gate.sv)
 WALKER_RTL ?= rtl/sukhona_pkg.sv $(WALKER_UNITS)
-WALKER_SDC := constraints/walker.sdc constraints/walker_flow.sdc constraints/walker_func.sdc \
-	constraints/walker_shift.sdc
+WALKER_CONSTRAINTS := constraints/walker$(GRADE_SUFFIX)
+WALKER_FLOW_SDC := $(WALKER_CONSTRAINTS)_flow.sdc
+WALKER_SDC := $(WALKER_CONSTRAINTS).sdc $(WALKER_FLOW_SDC) $(WALKER_CONSTRAINTS)_func.sdc \
+	$(WALKER_CONSTRAINTS)_shift.sdc
+WALKER_CONFIG := signoff/walker$(GRADE_SUFFIX).toml
+
+# A grade's flow settings are those of 1.0 GHz with its changes on top, in
+# a file of its own that includes them.
+WALKER_GRADE_SETTINGS := $(if $(GRADE),flow/walker/grade_$(GRADE).mk)
+WALKER_DESIGN_CONFIG := flow/walker/$(if $(GRADE),grade_$(GRADE),config).mk
 
 SYNTH_LIBRARIES = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 EQUIV_LIBRARIES = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 
 walker_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/walker/config.mk) WORK_HOME=$(abspath $(WALKER_BUILD)) \
+	DESIGN_CONFIG=$(abspath $(WALKER_DESIGN_CONFIG)) WORK_HOME=$(abspath $(WALKER_BUILD)) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 walker_layout = RESULTS=$(WALKER_RESULTS) SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
@@ -42,7 +51,7 @@ $(WALKER_BUILD)/stamps/synth: FORCE
 
 $(WALKER_BUILD)/synth/walker.v: $(WALKER_BUILD)/stamps/synth
 	@mkdir -p $(@D)
-	$(call synthesize,walker,$(WALKER_RTL),constraints/walker_flow.sdc,$@,$(@D),$(@D)/stages) \
+	$(call synthesize,walker,$(WALKER_RTL),$(WALKER_FLOW_SDC),$@,$(@D),$(@D)/stages) \
 		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -E "FLOW-040|Warning" $(@D)/synth.log || true
 
@@ -53,12 +62,12 @@ walker-floorplan: $(WALKER_BUILD)/floorplan.def
 $(WALKER_BUILD)/stamps/floorplan: $(WALKER_BUILD)/synth/walker.v FORCE
 	$(call content_stamp,$(WALKER_BUILD)/synth/walker.v $(WALKER_SDC) flow/asap7.mk \
 		flow/walker/config.mk flow/walker/floorplan.py flow/walker/pins.tcl flow/walker/pdn.tcl \
-		flow/walker/pre_floorplan.tcl flow/walker/port_registers.tcl flow/scan_swap.tcl)
+		flow/walker/pre_floorplan.tcl flow/walker/port_registers.tcl flow/scan_swap.tcl $(WALKER_GRADE_SETTINGS))
 
 $(WALKER_BUILD)/floorplan.def: $(WALKER_BUILD)/stamps/floorplan
 	@mkdir -p $(WALKER_RESULTS) $(WALKER_BUILD)/floorplan
 	cp $(WALKER_BUILD)/synth/walker.v $(WALKER_RESULTS)/1_2_yosys.v
-	cp constraints/walker_flow.sdc $(WALKER_RESULTS)/1_2_yosys.sdc
+	cp $(WALKER_FLOW_SDC) $(WALKER_RESULTS)/1_2_yosys.sdc
 	python3 flow/walker/floorplan.py place --netlist $(WALKER_BUILD)/synth/walker.v \
 		--lef $(CELL_LEFS) $(MACRO_LEFS) --core $(shell $(walker_orfs) print-CORE_AREA | sed 's/^[^:]*: //') \
 		--channel $(shell $(walker_orfs) print-MACRO_CHANNEL | sed 's/^[^:]*: //') \
@@ -73,7 +82,8 @@ walker-global-place: $(WALKER_BUILD)/global_place.def
 walker-place: $(WALKER_BUILD)/placed.def
 
 $(WALKER_BUILD)/stamps/global_place: $(WALKER_BUILD)/floorplan.def FORCE
-	$(call content_stamp,$(WALKER_BUILD)/floorplan.def flow/walker/config.mk flow/scan_stitch.tcl)
+	$(call content_stamp,$(WALKER_BUILD)/floorplan.def flow/walker/config.mk flow/scan_stitch.tcl \
+		$(WALKER_GRADE_SETTINGS))
 
 $(WALKER_BUILD)/global_place.def: $(WALKER_BUILD)/stamps/global_place
 	$(walker_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -81,7 +91,8 @@ $(WALKER_BUILD)/global_place.def: $(WALKER_BUILD)/stamps/global_place
 	cp $(WALKER_RESULTS)/3_3_place_gp.def $@
 
 $(WALKER_BUILD)/stamps/place: $(WALKER_BUILD)/global_place.def FORCE
-	$(call content_stamp,$(WALKER_BUILD)/global_place.def flow/walker/config.mk flow/repair_setup.tcl)
+	$(call content_stamp,$(WALKER_BUILD)/global_place.def flow/walker/config.mk flow/repair_setup.tcl \
+		$(WALKER_GRADE_SETTINGS))
 
 $(WALKER_BUILD)/placed.def: $(WALKER_BUILD)/stamps/place
 	$(walker_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -95,7 +106,7 @@ walker-cts: $(WALKER_BUILD)/cts.def
 
 $(WALKER_BUILD)/stamps/cts: $(WALKER_BUILD)/placed.def FORCE
 	$(call content_stamp,$(WALKER_BUILD)/placed.def $(WALKER_SDC) flow/walker/cts.mk \
-		flow/walker/pre_cts.tcl flow/walker/post_cts.tcl)
+		flow/walker/pre_cts.tcl flow/walker/post_cts.tcl $(WALKER_GRADE_SETTINGS))
 
 $(WALKER_BUILD)/cts.def: $(WALKER_BUILD)/stamps/cts
 	$(walker_orfs) do-cts
@@ -108,7 +119,7 @@ walker-route: $(WALKER_BUILD)/routed.def
 
 $(WALKER_BUILD)/stamps/global_route: $(WALKER_BUILD)/cts.def FORCE
 	$(call content_stamp,$(WALKER_BUILD)/cts.def flow/walker/route.mk flow/walker/global_route.tcl \
-		flow/route_gate.tcl flow/slack.tcl)
+		flow/route_gate.tcl flow/slack.tcl $(WALKER_GRADE_SETTINGS))
 
 $(WALKER_BUILD)/global_route.def: $(WALKER_BUILD)/stamps/global_route
 	$(walker_orfs) do-5_1_grt
@@ -116,7 +127,7 @@ $(WALKER_BUILD)/global_route.def: $(WALKER_BUILD)/stamps/global_route
 	cp $(WALKER_RESULTS)/5_1_grt.def $@
 
 $(WALKER_BUILD)/stamps/route: $(WALKER_BUILD)/global_route.def FORCE
-	$(call content_stamp,$(WALKER_BUILD)/global_route.def flow/walker/route.mk)
+	$(call content_stamp,$(WALKER_BUILD)/global_route.def flow/walker/route.mk $(WALKER_GRADE_SETTINGS))
 
 $(WALKER_BUILD)/routed.def: $(WALKER_BUILD)/stamps/route
 	$(walker_orfs) do-5_2_route
@@ -128,6 +139,7 @@ $(WALKER_BUILD)/routed.def: $(WALKER_BUILD)/stamps/route
 # corners, fills the rows and routes the nets that it touched. Its result
 # starts the flow variant eco, in which the finish follows.
 WALKER_ECO_RESULTS := $(WALKER_BUILD)/results/asap7/walker/eco
+WALKER_ECO_HOLD_MARGIN ?= 12
 walker-eco: $(WALKER_BUILD)/eco.def
 
 $(WALKER_BUILD)/stamps/eco: $(WALKER_BUILD)/routed.def FORCE
@@ -141,7 +153,7 @@ $(WALKER_BUILD)/eco.def: $(WALKER_BUILD)/stamps/eco
 		ECO_DB=$(WALKER_ECO_RESULTS)/5_2_route.odb ECO_SDC=$(WALKER_ECO_RESULTS)/5_1_grt.sdc ECO_DEF=$@.new \
 		REPORTS=$(WALKER_BUILD)/eco FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_RESERVE="M2 0.25 M3-M6 0.0" \
-		LEVEL_SDC=constraints/walker_flow.sdc ECO_HOLD_MARGIN=12 \
+		LEVEL_SDC=$(WALKER_FLOW_SDC) ECO_HOLD_MARGIN=$(WALKER_ECO_HOLD_MARGIN) \
 		$(LAYOUT) flow/eco.tcl > $(WALKER_BUILD)/eco/eco.log 2>&1 || (tail -20 $(WALKER_BUILD)/eco/eco.log; exit 1)
 	@grep -E "^eco.tcl:" $(WALKER_BUILD)/eco/eco.log
 	mv $@.new $@
@@ -165,6 +177,7 @@ $(WALKER_BUILD)/reports/clock_insertion.json: $(WALKER_ECO_RESULTS)/6_final.odb 
 	@mkdir -p $(@D)
 	@for corner in slow fast; do \
 		CORNER_NAME=$$corner WALKER_DB=$(WALKER_ECO_RESULTS)/6_final.odb OUT=$(@D)/clock_insertion.$$corner \
+			SDC=$(WALKER_CONSTRAINTS)_func.sdc \
 			LIBS="$$([ $$corner = slow ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
 			FLOW_HOME=$(FLOW_HOME) $(LAYOUT) flow/walker/clock_insertion.tcl > $(@D)/clock_insertion.$$corner.log 2>&1 \
 			|| { tail -20 $(@D)/clock_insertion.$$corner.log; exit 1; }; \
@@ -184,7 +197,7 @@ walker-timing:
 	@mkdir -p $(WALKER_BUILD)/timing/$(TIMING_STAGE)
 	@for mode in func shift; do for corner in slow fast; do \
 		STAGE=$(TIMING_STAGE) MODE=$$mode CORNER_NAME=$$corner CLOCK_TREE=$(timing_tree) \
-			PARASITICS=$(timing_wires) SDC=constraints/walker_$$mode.sdc \
+			PARASITICS=$(timing_wires) SDC=$(WALKER_CONSTRAINTS)_$$mode.sdc \
 			LIBS="$$([ $$corner = slow ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
 			REPORTS=$(WALKER_BUILD)/timing/$(TIMING_STAGE) FLOW_HOME=$(FLOW_HOME) $(walker_layout) \
 			flow/report_timing.tcl > $(WALKER_BUILD)/timing/$(TIMING_STAGE)/$$mode.$$corner.log 2>&1 \
@@ -200,7 +213,7 @@ walker-ci: walker-check walker-equiv
 walker-check: $(WALKER_BUILD)/global_place.def
 	@mkdir -p $(WALKER_BUILD)/checks
 	@for mode in func shift; do \
-		STAGE=3_3_place_gp MODE=$$mode SDC=constraints/walker_$$mode.sdc $(walker_layout) \
+		STAGE=3_3_place_gp MODE=$$mode SDC=$(WALKER_CONSTRAINTS)_$$mode.sdc $(walker_layout) \
 			flow/check_constraints.tcl > $(WALKER_BUILD)/checks/$$mode.log 2>&1; status=$$?; \
 		grep -E "^(check|FAIL|  )" $(WALKER_BUILD)/checks/$$mode.log; \
 		[ $$status = 0 ] || exit 1; \
@@ -208,7 +221,7 @@ walker-check: $(WALKER_BUILD)/global_place.def
 	@GRID_BEFORE_PLACEMENT=1 STAGE=3_3_place_gp $(walker_layout) flow/check_layout.tcl \
 		> $(WALKER_BUILD)/checks/layout.log 2>&1; status=$$?; \
 		grep -E "^(check|FAIL|  )" $(WALKER_BUILD)/checks/layout.log; [ $$status = 0 ]
-	python3 scripts/check_floorplan.py --config flow/walker/config.mk \
+	python3 scripts/check_floorplan.py --config flow/walker/config.mk $(WALKER_GRADE_SETTINGS) \
 		--floorplan $(WALKER_BUILD)/floorplan.def --placed $(WALKER_BUILD)/global_place.def \
 		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(MACRO_LEFS) --skip-rails
 	python3 scripts/slvt_share.py walker=$(WALKER_BUILD)/global_place.def
@@ -221,7 +234,7 @@ walker-equiv: $(WALKER_BUILD)/global_place.def
 
 # EARLY SIGN-OFF
 walker-early: $(WALKER_BUILD)/placed.def
-	signoff run signoff/walker.toml --early $(WALKER_BUILD)/placed.def --out $(WALKER_BUILD)/so_early
+	signoff run $(WALKER_CONFIG) --early $(WALKER_BUILD)/placed.def --out $(WALKER_BUILD)/so_early
 
 walker-clean:
 	rm -rf $(WALKER_BUILD)

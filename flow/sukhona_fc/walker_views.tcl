@@ -2,7 +2,7 @@
 # corners loaded every view takes the slow corner's clock to output.
 foreach library $::env(LIBS) { read_liberty $library }
 read_db $::env(WALKER_DB)
-read_sdc constraints/walker_views.sdc
+read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # WIRES AND CLOCK

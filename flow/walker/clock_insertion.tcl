@@ -2,7 +2,7 @@
 foreach library $::env(LIBS) { read_liberty $library }
 read_db $::env(WALKER_DB)
 set ::clock_tree_built 1
-read_sdc constraints/walker_func.sdc
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules -for_timing
