@@ -174,3 +174,150 @@ Writes at the walker:
   stops.
 - after reset, the sweep writes all node and rule words, 256 cycles, and
   then raises ``resp_init_done``.
+
+Port budgets of the 1.1 GHz grade
+---------------------------------
+
+At 909 ps the walker keeps its ports and port registers, but its request and
+response budgets are no longer a share of the cycle. They are the top's
+spine as built. The maximum input delay is the latest arrival that the top
+delivers at a request pin at SS, and the maximum output delay is the time
+that the top needs after a response pin to reach its merge queue or spine
+register, setup included. Both count from the clock at the walker's
+reference register, the one that the walker's own sign-off takes as nearest
+its mean clock arrival, and both leave the clock uncertainty out. The
+walker's constraints add their own 30 ps of setup uncertainty, so it is
+counted once.
+
+Measurement
+~~~~~~~~~~~
+
+The grade's levels have no sign-off runs yet, so we measured the spine on
+the released layouts of the 1.0 grade, the walker and the 1.0 top of sign-off
+run s-4. ``scripts/spine_arrival.tcl`` links both final netlists with their
+extracted wires, one corner a session, in functional mode under the top's
+1.0 constraints. Arrivals are read at the walker cells behind each request
+pin, and required times at the walker's own driver of each response pin, so
+the whole wire of both levels counts against the top. The script stops when
+a file is missing, a loaded driver has no extracted wires or a pin has no
+path. ``resp_data[43:42]`` are tied to zero and carry no path.
+
+.. list-table:: Spine at the walker pins, run s-4 (ps from the walker's reference register)
+   :header-rows: 1
+
+   * - Copy
+     - Row
+     - Latest request, SS
+     - Earliest request, SS
+     - Earliest request, FF
+     - Top's need after a response, SS
+   * - ``u_walker0``
+     - 1
+     - 330.7
+     - 65.8
+     - 27.2
+     - 597.4
+   * - ``u_walker1``
+     - 1
+     - 331.0
+     - 60.5
+     - 23.7
+     - 595.3
+   * - ``u_walker2``
+     - 2
+     - 538.6
+     - 177.2
+     - 93.4
+     - 605.3
+   * - ``u_walker3``
+     - 2
+     - 539.3
+     - 136.2
+     - 73.5
+     - 556.7
+   * - ``u_walker4``
+     - 3
+     - 321.2
+     - 48.7
+     - 30.6
+     - 358.5
+   * - ``u_walker5``
+     - 3
+     - 321.5
+     - 59.8
+     - 34.0
+     - 334.9
+
+The latest request is ``req_data[86]`` of the row 2 walkers, which the
+dispatch register reaches through an inverter and five buffers along the
+spine. The largest
+need is that of ``resp_valid`` of ``u_walker2`` into its merge queue. The
+earliest request is ``req_valid`` of ``u_walker1`` at FF. In this layout the
+mean clock of the walker's 226 port registers is 4.5 ps ahead of the
+reference register at SS and 3.6 ps behind it at FF. Counted from the port
+registers, the latest request is 543.8 ps and the largest need 600.8 ps.
+
+Budgets
+~~~~~~~
+
+Each maximum is the worst copy rounded up to 5 ps over the larger of the two
+references, because the grade's walker will choose its own reference
+register. The minimum input delay stays at 20 ps as in the 1.0 grade, which
+is 3.7 ps below the earliest measured request at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay, min and max (ps)
+     - Driver and load
+   * - ``rst_n``, ``req_*``
+     - 20 and 545
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``resp_*``
+     - 0 and 610
+     - 10 fF
+   * - ``scan_en``, ``scan_in``
+     - 20 and 350
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``scan_out``
+     - 0 and 350
+     - 10 fF
+
+The grade's top is synthesized and repaired again at 909 ps and may well be
+faster than the 1.0 top, so both maximum figures are a conservative start.
+The minimum is the exception, because a faster spine also delivers earlier
+at FF. The script is therefore run again on the grade's own layouts at SS
+and FF, and the budgets are held to that run.
+
+Behind its pins the walker keeps the rest of the 909 ps cycle. Its
+slow-corner timing model needs 46 ps from a request pin to setup, with
+hold buffers of about 80 ps in front, and 77 ps from the clock to a response
+pin. Flat timing on the same layouts gives the walker's real share on the
+worst paths. On the request side it is 186.0 ps from the pin to the setup
+of ``in_data[86]``, with the hold buffers and the capture register's early
+clock against the reference. On the response side it is 140.5 ps from the
+reference to the walker's driver of ``resp_valid``, with the port register's
+late clock.
+
+.. list-table:: Walker slack at 909 ps, SS
+   :header-rows: 1
+
+   * - Side
+     - Left to the walker (ps)
+     - Need, timing model (ps)
+     - Slack (ps)
+     - Need, flat timing (ps)
+     - Slack (ps)
+   * - request
+     - 909 - 30 - 545 = 334
+     - 46 + 80 = 126
+     - 208
+     - 186.0
+     - 148.0
+   * - response
+     - 909 - 30 - 610 = 269
+     - 77
+     - 192
+     - 140.5
+     - 128.5

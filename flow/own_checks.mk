@@ -25,6 +25,27 @@ flat-timing:
 		if [ $$result != 0 ]; then grep -E "^(Error|flat_timing.tcl:)" $$log || tail -5 $$log; status=1; fi; \
 	done; done; [ $$status = 0 ]
 
+# SPINE ARRIVAL
+# The top's latest and earliest delivery at each walker's request pins and
+# its need behind the response pins, from the walker's reference register
+# and without uncertainty. The walker port note derives the grade's budgets
+# from it.
+SPINE_ARRIVAL := $(OWN_CHECKS)/spine_arrival
+
+.PHONY: spine-arrival
+spine-arrival:
+	@mkdir -p $(SPINE_ARRIVAL)
+	@for corner in SS FF; do \
+		log=$(SPINE_ARRIVAL)/$$corner.log; \
+		CORNER_NAME=$$corner SDC=$(TOP_CONSTRAINTS)_func.sdc \
+			LIBS="$$([ $$corner = SS ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
+			TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v WALKER_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
+			TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef WALKER_SPEF=$(WALKER_SIGNOFF)/parasitics/$$corner.spef \
+			TOP_TIMING=$(TOP_SIGNOFF)/timing WALKER_TIMING=$(WALKER_SIGNOFF)/timing \
+			$(LAYOUT) scripts/spine_arrival.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+		grep -E "^spine $$corner worst" $$log; \
+	done
+
 # IR DROP OF BOTH LEVELS
 ir-total:
 	python3 scripts/ir_total.py --walker $(WALKER_SIGNOFF) --top $(TOP_SIGNOFF)
