@@ -142,5 +142,11 @@ The release 1.1 bench (``eco/bench.patch``) on the patched RTL caught 27 of
 draw placed no mutant in the mask logic. A draw with ``--seed 2`` caught 29
 of 30 and 20 of 20; its survivor, walker 0's rule address bit 5 stuck at 1,
 led to a config section that writes and reads objects one address bit apart
-in every bank, which fails on that mutant applied by hand. That draw was not
-run again after the change.
+in every bank, which fails on that mutant applied by hand.
+
+The seed 2 draw was then run again on the bench with that section (run
+e-mutants-seed2, ``--only mutants --seed 2``). It drew the same 50
+mutants and caught 30 of 30 and 20 of 20, with no survivor. The rule address
+bit (#1) now fails the ``config`` run. As in the first run of this draw, #11
+was set aside by the sign-off command's rule for changes that show only in
+scan mode.

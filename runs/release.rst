@@ -207,8 +207,13 @@ The final DEFs and netlists of both levels of release 1.0 and its
 synthesised top netlist are equal byte for byte to those of run s-3, and
 every sign-off figure of the walker and the 1.0 top equals s-3's but for
 the simulators' run times. The top's GDS differs from s-3's in 1,080
-bytes, which we take to be the time stamps of its records (not examined
-further).
+bytes. ``scripts/gds_compare.py`` later compared the two files cell by cell
+(shapes per layer, instances) and by an XOR of each of the 48 layers over
+the whole hierarchy: 181 cells, 635,709 shapes and 910,992 instances, with
+no structural difference and no polygon left by the XOR. The 1,080 bytes
+lie in the library header (6) and in the 179 structure headers (1,074),
+which hold the time stamps. The script was seen to fail on a copy with one
+path moved by 0.1 um, at the top and inside the walker cell.
 
 Main figures of the 1.1 top
 ---------------------------
