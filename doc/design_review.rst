@@ -242,3 +242,79 @@ These cases of the change were worked through and found sound:
 A configuration of another name that includes the locked limits of the top
 was found to pass the lock check, so the ECO's configuration needs no
 locked file of its own and keeps its own goals.
+
+Release 1.2 change
+------------------
+
+Release 1.2 is the 1.1 GHz speed grade: the function of release 1.1
+implemented again at 909 ps as the levels ``walker_1100`` and
+``sukhona_fc_1100``. The plan's section on the grade and the grade's limits
+were reviewed from the requirements and the plan, with the budgets worked
+again at 909 ps and the cases taken from limits and mode changes. The plan
+and the limits were changed for each row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Flat setup of the 1.0 grade was +96.6 ps at SS, about +6 ps at
+       909 ps. Its worst paths are the walker's node loop (+97.3 ps in the
+       walker's own run), not the paths across the walker pins (+224.3 ps),
+       so moving the walker port share between the levels adds no slack.
+     - serious
+     - The walker's own paths are recovered in the layout, with 30 ps of
+       setup aimed at both levels and flat. The walker input budget is the
+       measured spine arrival at SS, with the uncertainty counted once. A
+       further spine stage stays the last resort, as an RTL patch.
+     - flat timing of the grade's routed levels in every mode and corner,
+       both levels' sign-off, and the grade's record of paths by class
+       before and after (``runs/grade_1100.rst``)
+   * - G2
+     - A pending row that opens every name would also let a regression of
+       the 1.0 grade or of the 1.1 top be parked as open, so that
+       ``make signoff`` prints OPEN for a released level.
+     - serious
+     - Pending rows name only the grade's levels, and release runs use the
+       release bars, under which nothing may be open.
+     - the release runs of the 1.0 grade and the 1.1 top within
+       ``make signoff SIGNOFF_FLAGS=--release``
+   * - G3
+     - CI checked the grade walker early but not the grade top. A top SDC
+       with port delays of 40% and 45% of 909 ps (364 and 409 ps) would pass
+       CI and fail only at sign-off.
+     - minor
+     - CI also runs the early check on the grade top's synthesized netlist.
+     - ``make ci-1100`` (``top-early-netlist``)
+   * - G4
+     - With the grade inside one ``make signoff``, an open item of the grade
+       turns the whole summary, and ``make views`` could be taken to build
+       the grade's views alone.
+     - minor
+     - The summary gives each grade's steps and each level's verdict, each
+       grade has a target of its own (``signoff-1000``, ``signoff-1100``),
+       and ``make views`` builds both grades in separate folders.
+     - the ``make signoff`` summary, ``make views``
+   * - G5
+     - Goals written as the bench figure over 0.909 pass 749.93 M
+       lookups/s, which the 1.0 goal of 750.0 fails.
+     - note
+     - The goals multiply the bench figure by 1.1.
+     - the grade top's sign-off goals
+   * - G6
+     - Power rises by about 11%, not 10%, so the top's drop projects to
+       1.61% and the walker's to 0.41%.
+     - note
+     - The top's straps are sized for at least 7% less drop.
+     - the grade's IR runs and ``make ir-total`` on the grade
+
+These cases of the grade were worked through and found sound: the top pin
+budgets at 909 ps (479 ps for an input path and 429 ps for an output path
+after the uncertainty), scan shift at 10 ns, hold at FF, the limits against
+the plan, 825 and 687.5 M lookups/s, the bench clock at 100 fs precision,
+and latency counted in cycles.
