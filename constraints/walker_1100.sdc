@@ -30,10 +30,10 @@ set outside [at_mean_arrival clk]
 # and the responses leave the top what its path to the merge queues needs,
 # both without the uncertainty, which the walker's own clock carries.
 set requests [get_ports {rst_n req_*}]
-set_input_delay {*}$outside -max 545 $requests
+set_input_delay {*}$outside -max 620 $requests
 set_input_delay {*}$outside -min 20 $requests
 set responses [get_ports resp_*]
-set_output_delay {*}$outside -max 610 $responses
+set_output_delay {*}$outside -max 655 $responses
 set_output_delay {*}$outside -min 0 $responses
 
 # Scan

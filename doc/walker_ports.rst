@@ -257,13 +257,73 @@ mean clock of the walker's 226 port registers is 4.5 ps ahead of the
 reference register at SS and 3.6 ps behind it at FF. Counted from the port
 registers, the latest request is 543.8 ps and the largest need 600.8 ps.
 
+Measurement on the grade's layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first budgets, 545 ps in and 610 ps out, came from the run above. The
+same script on the grade's first signed-off layouts (walker run
+w1100-signoff-2, top run t1100-signoff-1, ``make spine-arrival GRADE=1100``)
+read later figures, because the grade's top is repaired against the
+walker's timing model, in which the walker's budgets do not appear, and its
+repair stops once a path meets.
+
+.. list-table:: Spine at the walker pins, grade layouts (ps from the walker's reference register)
+   :header-rows: 1
+
+   * - Copy
+     - Row
+     - Latest request, SS
+     - Earliest request, SS
+     - Earliest request, FF
+     - Top's need after a response, SS
+   * - ``u_walker0``
+     - 1
+     - 368.8
+     - 63.8
+     - 25.3
+     - 587.5
+   * - ``u_walker1``
+     - 1
+     - 370.7
+     - 53.7
+     - 20.7
+     - 650.7
+   * - ``u_walker2``
+     - 2
+     - 609.5
+     - 146.3
+     - 71.3
+     - 610.0
+   * - ``u_walker3``
+     - 2
+     - 601.2
+     - 155.4
+     - 91.2
+     - 569.5
+   * - ``u_walker4``
+     - 3
+     - 317.9
+     - 48.8
+     - 31.5
+     - 487.6
+   * - ``u_walker5``
+     - 3
+     - 330.2
+     - 60.2
+     - 26.8
+     - 324.1
+
+There the walker's reference register is clocked 5.9 ps after the mean of
+its port registers at SS. Counted from the port registers, the latest
+request is 615.4 ps and the largest need 644.8 ps.
+
 Budgets
 ~~~~~~~
 
-Each maximum is the worst copy rounded up to 5 ps over the larger of the two
-references, because the grade's walker will choose its own reference
-register. The minimum input delay stays at 20 ps as in the 1.0 grade, which
-is 3.7 ps below the earliest measured request at FF.
+Each maximum is the worst copy of the grade's layouts rounded up to 5 ps
+over the larger of the two references. The minimum input delay stays at
+20 ps as in the 1.0 grade, 0.7 ps below the earliest measured request at FF
+(``req_valid`` of ``u_walker1``).
 
 .. list-table::
    :header-rows: 1
@@ -272,10 +332,10 @@ is 3.7 ps below the earliest measured request at FF.
      - Delay, min and max (ps)
      - Driver and load
    * - ``rst_n``, ``req_*``
-     - 20 and 545
+     - 20 and 620
      - ``BUFx4_ASAP7_75t_L``
    * - ``resp_*``
-     - 0 and 610
+     - 0 and 655
      - 10 fF
    * - ``scan_en``, ``scan_in``
      - 20 and 350
@@ -284,16 +344,10 @@ is 3.7 ps below the earliest measured request at FF.
      - 0 and 350
      - 10 fF
 
-The grade's top is synthesized and repaired again at 909 ps and may well be
-faster than the 1.0 top, so both maximum figures are a conservative start.
-The minimum is the exception, because a faster spine also delivers earlier
-at FF. The script is therefore run again on the grade's own layouts at SS
-and FF, and the budgets are held to that run.
-
 Behind its pins the walker keeps the rest of the 909 ps cycle. Its
 slow-corner timing model needs 46 ps from a request pin to setup, with
 hold buffers of about 80 ps in front, and 77 ps from the clock to a response
-pin. Flat timing on the same layouts gives the walker's real share on the
+pin. Flat timing on the released layouts of run s-4 gives the walker's real share on the
 worst paths. On the request side it is 186.0 ps from the pin to the setup
 of ``in_data[86]``, with the hold buffers and the capture register's early
 clock against the reference. On the response side it is 140.5 ps from the
@@ -310,14 +364,14 @@ late clock.
      - Need, flat timing (ps)
      - Slack (ps)
    * - request
-     - 909 - 30 - 545 = 334
+     - 909 - 30 - 620 = 259
      - 46 + 80 = 126
-     - 208
+     - 133
      - 186.0
-     - 148.0
+     - 73.0
    * - response
-     - 909 - 30 - 610 = 269
+     - 909 - 30 - 655 = 224
      - 77
-     - 192
+     - 147
      - 140.5
-     - 128.5
+     - 83.5

@@ -45,12 +45,12 @@ load_ff = 10.0
 # note derives both for this grade).
 [[timing.port]]
 name = "req_*"
-input_ns = [0.020, 0.545]
+input_ns = [0.020, 0.620]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = "resp_*"
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.655]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
