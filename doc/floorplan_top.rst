@@ -168,6 +168,19 @@ The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
 sign-off. The walker grid is a macro grid with only the M6 to M7 connection,
 so the top's M7 straps drop onto every crossing with a walker supply pin.
 
+The 1.1 GHz grade draws about 11% more current, which would put the top's
+1.452% of drop at about 1.61%, over its 1.5% share. With the resistance of
+one layer set to zero at a time in a model of the drop on the 1.0 top, M8
+held 3.9 mV of the 9.15 mV worst drop, M7 1.15 mV and M9 0.64 mV, so the
+current that M8 spreads from the bumps to the walkers' centres is the main
+cause. The grade's M8 straps are 2 um wide at a 6 um pitch for each net, and
+its M9 straps 2 um wide at the same 8 um pitch, so that each bump keeps a
+strap of its own net. 2 um is the deck's widest strap on both layers. M7 is
+left as it is, because it also carries signals. On the 1.0 top this grid
+read 1.178% instead of 1.452%, 19% less, with the worst points still at the
+walker centres (7.42 mV on VSS under ``u_walker0``, where 8.92 mV was read
+before). The settings are in ``flow/sukhona_fc/grade_1100.mk``.
+
 Bump map
 --------
 

@@ -446,3 +446,37 @@ mask write, which the interface document specifies.
   ``[frozen]`` table that keeps ports, pins, pin order, outline, placement
   and clock tree of the released top, and goals on the size of the change
   and the masked throughput.
+
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+The receive pipeline of the next chip runs at 1.1 GHz, and so do the parser
+and the action stage beside the block. Release 1.2 adds a second speed
+grade for it, the function of release 1.1 implemented again at a period of
+909 ps. The 1.0 GHz grade of releases 1.0 and 1.1 stays as it is and keeps
+rebuilding exactly.
+
+- The levels are ``walker_1100`` and ``sukhona_fc_1100``. The walker is
+  built from ``rtl/``, and the top from the patched copy that the 1.1 ECO
+  builds, with ``CONTEXTS`` = 12 and no change to the RTL. The grade's top
+  takes the grade's walker by its own views.
+- Every target of the specification holds as in the 1.0 grade but the
+  period. The neighbours' delays at the top pins stay 400 and 450 ps, since
+  they are the neighbours' own paths, so an input path keeps 479 ps and an
+  output path 429 ps after the uncertainty.
+- The bench counts lookups per thousand cycles and still reads 750 and
+  625 M lookups/s. The grade's goals multiply these by 1.1, for 825 and
+  687.5 M lookups/s, and the bench runs at 909 ps with a 100 fs time
+  precision.
+- SRAM power at full read rate scales with the clock, to 4.4 and 6.6 mW a
+  macro, and the block's power rises by about 11%. The top's grid is sized
+  for at least 7% less drop, with the bump pitch of 40 um kept.
+- The walker's port budgets are the spine's measured delivery at SS, with
+  the uncertainty counted once (walker port note, section Port budgets of
+  the 1.1 GHz grade). The walker's own paths, the node loop first, are
+  closed by synthesis at the grade's clock, sizing, threshold voltage and
+  placement. An extra spine stage stays the last resort, as an RTL patch.
+- The grade has its own constraints (``constraints/*_1100*.sdc``), flow
+  settings on top of those of 1.0 (``flow/*/grade_1100.mk``), build folders
+  and sign-off configurations. ``make GRADE=1100`` builds it, and
+  ``make signoff`` signs off both grades.

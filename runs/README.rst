@@ -452,6 +452,105 @@ sign-off run reports.
      - 0
      -
      - 88,854 and 88,912
+   * - w1100-place-1
+     - walker_1100
+     - 4810656
+     - detailed placement at 909 ps, ideal clocks, budgets 560/600 ps
+     - +53.7
+     - 0
+     - -
+     - not routed
+     - not routed
+     -
+     - 12,310 after synthesis
+   * - w1100-signoff-1
+     - walker_1100
+     - 4810656 with the design file of 97a04a3
+     - sign-off, every check passed but the record (no row yet)
+     - +47.5
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 33,199
+     - 19,023
+   * - t1100-final-1
+     - sukhona_fc_1100
+     - 4810656
+     - top flow to GDS on the walker of w1100-signoff-1, 1.0 grid
+     - +184.7 (flow)
+     - 0
+     -
+     - 0
+     - 0
+     -
+     -
+   * - w1100-grt-2
+     - walker_1100
+     - e57d61c
+     - global route stopped by the route gate, budgets 545/610 ps, density 0.60
+     - +11.0
+     - 0
+     - +10.0
+     - 1 edge, 1 track
+     - not routed
+     -
+     -
+   * - w1100-signoff-2
+     - walker_1100
+     - 02e4424
+     - sign-off PASS, density 0.56
+     - +38.4
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 33,199
+     - 19,380
+   * - t1100-signoff-1
+     - sukhona_fc_1100
+     - fb0c4df
+     - sign-off PASS, M8 2 um at 6 um and M9 2 um, walker of w1100-signoff-2
+     - +78.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 247,968
+     - 137,398 (21,118 in the top)
+   * - w1100-grt-4
+     - walker_1100
+     - 988da08
+     - global route stopped by the route gate, budgets 620/655 ps, density 0.56
+     - +24.4
+     - 0
+     - +10.0
+     - 2 edges, 1 track each
+     - not routed
+     -
+     -
+   * - w1100-grt-5
+     - walker_1100
+     - 988da08 with 100 congestion iterations (not kept)
+     - global route stopped by the route gate, the same two edges
+     - +24.4
+     - 0
+     - +10.0
+     - 2 edges, 1 track each
+     - not routed
+     -
+     -
+   * - w1100-signoff-3
+     - walker_1100
+     - 474776e
+     - sign-off PASS, density 0.52
+     - +68.6
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 33,199
+     - 19,508
 
 The top's cell counts include its six walker instances. Records:
 
@@ -459,6 +558,7 @@ The top's cell counts include its six walker instances. Records:
 - ``contexts_12.rst``: w-synth-1 to w-place-3
 - ``walker_port_registers.rst``: t-place-2 to t-place-3
 - ``mutants.rst``: the mutant runs and the tests they led to
+- ``grade_1100.rst``: the 1.1 GHz grade, w1100-place-1 to t1100-signoff-2
 - ``coverage.rst``: line and branch coverage at both levels
 - ``walker_clock_tree.rst``: w-cts-1 to w-cts-4 and the tree's options
 - ``walker_routing.rst``: w-grt-1 to w-signoff-4, with the power grid and
