@@ -551,6 +551,17 @@ sign-off run reports.
      - 0
      - 33,199
      - 19,508
+   * - t1100-signoff-2
+     - sukhona_fc_1100
+     - c2ce6b4
+     - sign-off PASS on the walker of w1100-signoff-3, every own check of the grade passed
+     - +79.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 247,968
+     - 138,016 (20,968 in the top)
 
 The top's cell counts include its six walker instances. Records:
 

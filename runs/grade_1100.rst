@@ -149,3 +149,153 @@ node loop's paths, so the cause of that gain is not known.
      - not read
      - 4.8%
      - 6.7%
+
+Top grid
+--------
+
+At 1.1 GHz the top's drop of 1.452% (s-4) scales with the power to about
+1.61%, over its 1.5% share. We modelled sign-off's static analysis on the
+1.0 top's floorplan (9.14 mV against sign-off's 9.15 mV) and set the
+resistance of one layer to zero at a time: M8 held 3.9 mV of the drop, M7
+1.15 mV and M9 0.64 mV, with the worst points at the walker centres, where
+the analysis draws each walker's current. M8 spreads the current from the
+bumps to the walkers, so it was widened and made denser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid, on the 1.0 top at 1.0 GHz power
+     - Worst VDD
+     - Worst VSS
+   * - 1.0 grid, M8 and M9 1.6 um at 8 um (s-4)
+     - 1.452%, 9.15 mV under ``u_walker2``
+     - 1.416%, 8.92 mV under ``u_walker0``
+   * - M8 2 um at 6 um, M9 2 um at 8 um
+     - 1.158%, 7.30 mV under ``u_walker1``
+     - 1.178%, 7.42 mV under ``u_walker0``
+
+The new grid reads 19% less drop, over the 7% that the grade needs. It uses
+no signal layer, so the route was unchanged in kind (no gcell over capacity,
+no detailed-route violation). The deck passed it at sign-off with no judged
+violation, and its markers in the rule that stock blocks also break
+(V7.M8.AUX.2) rose from 341,197 to 561,949 with the added M7 to M8 vias.
+Setup of that trial top fell from +146.3 to +124.6 ps on the same worst
+path, from a different placement of an unchanged netlist, since no signal
+uses M8 or M9. With the grid unchanged, the flow rebuilt the release's
+DEFs byte for byte.
+
+Top runs
+--------
+
+The grade's top was synthesized at 909 ps from the patched copy (15,995
+cells) with the grade walker's slow view. Its delay lines were solved again
+for the walker's new insertion delay of 300.8 ps at SS and 195.2 ps at FF
+(1.0 grade: 297.6 and 195.3 ps), for a common latency of 571.2 ps at SS
+and 364.5 ps at FF (1.0 grade: 567.5 and 361.6 ps). Each line ends 3.1 to
+12.3 ps past its target at SS and 1.1 to 9.8 ps at FF.
+
+- t1100-signoff-1, on the walker of w1100-signoff-2: SIGNOFF PASS, setup
+  +78.9 ps, hold +9.9 ps at FF, IR drop 1.298%.
+- t1100-signoff-2, on the walker of w1100-signoff-3: SIGNOFF PASS, setup
+  +79.7 ps, hold +10.1 ps at FF, IR drop 1.299%, 20,968 cells in the top.
+
+::
+
+  sukhona_fc_1100 func SS setup: 9862 paths, worst 200 classed, worst slack +79.7 ps
+  start                 end                   kind      paths  worst ps
+  port tx_ready         reg u_result_merge    port         39     +79.7
+  reg u_config_decoder  reg u_config_decoder  internal     34    +105.3
+  walker u_walker1      reg u_result_merge    internal      1    +105.5
+  reg u_dispatcher      walker u_walker2      internal      2    +109.9
+
+The worst top path is now the action stage's ``tx_ready`` into the output
+buffer, which has 429 ps after the neighbour's 450 ps and the uncertainty,
+against 520 ps at 1.0 GHz. In the 1.0 top (s-4) the worst class was inside
+the merge at +146.3 ps.
+
+Flat timing
+-----------
+
+Both grade levels in one session, every mode at both corners
+(``make flat-timing GRADE=1100``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.0 GHz (s-4)
+     - t1100-signoff-1 layouts
+     - t1100-signoff-2 layouts
+   * - func SS setup (ps)
+     - +96.6
+     - +37.8
+     - +77.4
+   * - func FF hold (ps)
+     - +10.0
+     - +9.9
+     - +10.1
+   * - worst class at SS
+     - walker node loop
+     - walker node loop
+     - walker node loop
+   * - across the walker pins, SS setup (ps)
+     - +224.3
+     - +97.5
+     - +108.4
+   * - across the walker pins, FF hold (ps)
+     - +29.4
+     - +31.7
+     - +33.5
+   * - shift SS setup (ps)
+     - +4,897
+     - +4,770.7
+     - +4,907.4
+
+The node loop stays the worst flat class in each walker copy, at the
+walker's own figure (+77.4 ps against +77.4 ps alone). The walker port
+registers are clocked 12.6 to 23.1 ps before the facing top registers at SS
+and within -5.3 to +1.5 ps of them at FF on the t1100-signoff-2 layouts (1.0
+grade: -21.2 to +2.3 ps at SS, -5.7 to +4.5 ps at FF).
+
+The spine measured again on the t1100-signoff-2 layouts arrives at most
+593.3 ps after the walker's reference register at SS, within the 620 ps
+budget, and the top needs at most 625.1 ps after a response pin, within
+655 ps. The earliest request arrives 21.1 ps after it at FF, against the
+20 ps minimum.
+
+IR drop, power and SLVT
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (w1100-signoff-3, t1100-signoff-2)
+     - 1.0 GHz (s-3, s-4)
+     - 1.1 GHz grade
+   * - walker drop
+     - 0.367%
+     - 0.392% VDD, 0.368% VSS
+   * - top drop
+     - 1.452%
+     - 1.276% VDD, 1.299% VSS
+   * - sum (``make ir-total``)
+     - 1.819%
+     - 1.668% VDD, 1.667% VSS
+   * - block power at SS, workload
+     - 623 mW
+     - 686.8 mW, 112.9 mW in each walker
+   * - SLVT share (``make targets``)
+     - walker 3.3%, top 0.6%, block 2.9%
+     - walker 6.7%, top 0.5%, block 5.8%
+
+Own checks
+----------
+
+On the t1100-signoff-2 layouts every own check of the grade passed: scan
+shift through every chain of both levels, the four-state run with the 1.1
+bench's four-state patch, flat timing, the IR sum, the floorplan and scan
+targets with the SLVT share, the macro map (the same map as the 1.0 grade's,
+``doc/macro_map.rst``), the hand-off views and their comparison with
+sign-off. ``scripts/spine_arrival.tcl`` was seen to fail on a missing
+walker netlist, on a walker SPEF cut short and on constraints that cut the
+top's driver of one request pin.
