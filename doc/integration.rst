@@ -830,7 +830,7 @@ within 9.2 ps of the layout.
 Open items
 ----------
 
-Nothing fails: ``signoff/pending`` is empty. These weaknesses of the
+Nothing fails: the pending list ``tb/pending`` is empty. These weaknesses of the
 analysis remain, and none of them has a check:
 
 - Both SRAMs have only a typical view, so every timing figure that touches
@@ -987,6 +987,127 @@ are from run s-3, as above.
    * - block power, SS, workload
      - 623.0 mW
      - 623.0 mW
+
+Every timing figure that passes through a walker stays an estimate, as
+section Estimates gives.
+
+Release 1.2 hand-off, the 1.1 GHz grade
+---------------------------------------
+
+Release 1.2 is a second speed grade of the block for a 1.1 GHz receive
+pipeline: the function of release 1.1, with the same ports, pin order,
+outline, partitions, SRAMs, scan structure and bump pitch, implemented
+again at a period of 909 ps. Its levels are ``walker_1100`` and
+``sukhona_fc_1100``. The descriptions above hold for the grade except
+where this section differs. The 1.0 GHz grade is unchanged and stays the
+one to use at 1.0 GHz.
+
+Views
+~~~~~
+
+``make views`` writes the grade's hand-off views into
+``build/views_1100/walker/`` and ``build/views_1100/sukhona_fc/``, beside
+those of the 1.0 grade in ``build/views/`` and the 1.1 top in
+``build/eco/views/``. They are the same set as for release 1.0 (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode and
+corner). The grade's top must be used with the grade's walker views, never
+with those of 1.0, since the walker's port budgets, cells and clock
+insertion differ. The macro map of ``doc/macro_map.rst`` serves both
+grades, and ``make macro-map-check GRADE=1100`` compares it with the
+grade's layouts.
+
+Clock and port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` has a period of 909 ps in mode ``func`` and 10 ns in ``shift``, with
+30 ps of setup and 8 ps of hold uncertainty. The neighbours' delays at the
+top pins stay 400 ps in and 450 ps out in ``func``, since they are the
+parser's and the action stage's own paths, so the block keeps 479 ps for an
+input path and 429 ps for an output path after the uncertainty. In
+``shift`` they are 40% and 45% of the period, as in 1.0. The top's tree
+reaches its registers 571.2 ps after ``clk`` at SS and 364.5 ps at FF, and
+the walker's insertion delay, which its views give, is 300.8 ps at SS and
+195.2 ps at FF. The walker's port budgets of the grade are in the walker
+port note, section Port budgets of the 1.1 GHz grade: 620 ps in and 655 ps
+out at SS, from the spine of the grade's top.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+The bump map and its 40 um pitch are those of release 1.0. The grade's M8
+straps are 2 um wide at 6 um for each net, and its M9 straps, the supply
+pins, 2 um wide at the same 8 um pitch, so that every bump still sits on a
+strap of its own net. The block draws 686.8 mW at SS in the workload, of it
+112.9 mW in each walker, with the SRAMs at 4.4 and 6.6 mW at full read rate.
+
+Scan chains
+~~~~~~~~~~~
+
+The grade has the chains of the 1.1 top: 12 chains of 2,138 to 2,140
+flops, 25,664 flops in all, 4,406 of them in the top. Chains 1, 2, 3, 5, 9
+and 11 are inverted at ``scan_out`` and the others not, so a full load
+takes 2,140 shift cycles. The lengths and inversions come from
+``scripts/scan_chains.py`` on the grade's final netlists, and
+``make top-scan-shift GRADE=1100`` shifts every chain against them.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's figures come from its sign-off runs w1100-signoff-3 and
+t1100-signoff-2 and the own checks on their layouts. They are set beside
+those of the 1.0 grade's release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade, release 1.1
+     - 1.1 GHz grade, release 1.2
+   * - sign-off of the walker and the top
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - walker setup, ``func``, SS
+     - +49.2 ps
+     - +68.6 ps
+   * - walker hold, FF
+     - +12.5 ps
+     - +13.6 ps
+   * - top setup, ``func``, SS
+     - +140.5 ps
+     - +79.7 ps
+   * - top hold, FF
+     - +10.0 ps
+     - +10.1 ps
+   * - top setup, ``shift``, SS
+     - +4,892 ps
+     - +4,911 ps
+   * - flat timing, setup at SS and hold at FF
+     - +96.6 ps, +10.0 ps
+     - +77.4 ps, +10.1 ps
+   * - flat timing across the walker pins, setup at SS and hold at FF
+     - +224.3 ps, +29.4 ps
+     - +108.4 ps, +33.5 ps
+   * - static IR drop of the walker and the top, ``VDD``
+     - 0.367%, 1.452%
+     - 0.392%, 1.276%
+   * - IR drop of both levels, ``VDD`` and ``VSS``
+     - 1.819%
+     - 1.668%, 1.667%
+   * - sustained lookups, all six walkers, one walker masked
+     - 750 M/s, 625 M/s
+     - 825 M/s, 687.5 M/s
+   * - idle lookup latency, far row
+     - 42 cycles
+     - 42 cycles
+   * - cells placed, walker and top
+     - 18,799 and 20,927
+     - 19,508 and 20,968
+   * - SLVT share, walker, top and block
+     - 3.3%, 0.6%, 2.9%
+     - 6.7%, 0.5%, 5.8%
+   * - block power, SS, workload
+     - 623.0 mW
+     - 686.8 mW
 
 Every timing figure that passes through a walker stays an estimate, as
 section Estimates gives.
