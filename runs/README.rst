@@ -562,6 +562,17 @@ sign-off run reports.
      - 0
      - 247,968
      - 138,016 (20,968 in the top)
+   * - s-5
+     - all five
+     - ef236de
+     - make signoff with the release bars from a clean checkout, release 1.2, PASS for the walker, both 1.0 GHz tops, walker_1100 and sukhona_fc_1100 and every own check of both grades
+     - walker +49.2, top +146.3, 1.1 top +140.5, walker_1100 +68.6, sukhona_fc_1100 +79.7
+     - 0
+     - walker +12.5, tops +10.0, walker_1100 +13.6, sukhona_fc_1100 +10.1
+     - 0
+     - 0
+     -
+     -
 
 The top's cell counts include its six walker instances. Records:
 
@@ -570,6 +581,7 @@ The top's cell counts include its six walker instances. Records:
 - ``walker_port_registers.rst``: t-place-2 to t-place-3
 - ``mutants.rst``: the mutant runs and the tests they led to
 - ``grade_1100.rst``: the 1.1 GHz grade, w1100-place-1 to t1100-signoff-2
+- ``release.rst``: release 1.2 (run s-5)
 - ``coverage.rst``: line and branch coverage at both levels
 - ``walker_clock_tree.rst``: w-cts-1 to w-cts-4 and the tree's options
 - ``walker_routing.rst``: w-grt-1 to w-signoff-4, with the power grid and

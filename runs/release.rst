@@ -252,3 +252,145 @@ same files.
    * - sustained lookups, six walkers and one masked
      - 750 M/s
      - 750 and 625 M/s
+
+Release 1.2
+===========
+
+Release 1.2, the 1.1 GHz grade, is commit ef236de. The commits after it
+change only the README, the documents and these records. Run s-5 cloned
+that commit into an empty folder, with an empty ``build/``, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+which rebuilt release 1.0 and the 1.1 ECO, signed off the walker, the 1.0
+top and the 1.1 top with their own checks, then built both levels of the
+1.1 GHz grade, signed them off and ran the grade's own checks. It took 106
+minutes on 15 cores (03:57 to 05:43 UTC). Every timing figure rests on the
+SRAMs' typical-only views and is an estimate.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sukhona_fc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS walker_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+All five ``report.json`` files record ``"release": true``, and the pending
+list ``tb/pending`` is empty. The grade top's goals passed: 825 and 687.5 M
+lookups/s (the bench's 750 and 625 times 1.1), latency 42 cycles, node loop
+4 cycles, die 247,968 um2.
+
+Summary of the project's steps, and the levels::
+
+  1000  walker-final       pass
+  1000  top-final          pass
+  1000  eco-final          pass
+  1000  walker-signoff     pass SIGNOFF PASS
+  1000  top-signoff        pass SIGNOFF PASS
+  1000  eco-signoff        pass SIGNOFF PASS
+  1000  eco-sinks          pass
+  1000  walker-scan-shift  pass
+  1000  top-scan-shift     pass
+  1000  top-four-state     pass
+  1000  flat-timing        pass
+  1000  ir-total           pass
+  1000  targets            pass
+  1000  macro-map-check    pass
+  1000  level-views        pass
+  1000  views-compare      pass
+  1000  eco-scan-shift     pass
+  1000  eco-four-state     pass
+  1000  eco-flat-timing    pass
+  1000  eco-ir-total       pass
+  1000  eco-targets        pass
+  1000  eco-views          pass
+  1000  eco-views-compare  pass
+  1100  walker-final       pass
+  1100  top-final          pass
+  1100  walker-signoff     pass SIGNOFF PASS
+  1100  top-signoff        pass SIGNOFF PASS
+  1100  walker-scan-shift  pass
+  1100  top-scan-shift     pass
+  1100  top-four-state     pass
+  1100  flat-timing        pass
+  1100  ir-total           pass
+  1100  targets            pass
+  1100  macro-map-check    pass
+  1100  level-views        pass
+  1100  views-compare      pass
+  LEVELS
+  walker           PASS release
+  sukhona_fc       PASS release
+  sukhona_fc_eco   PASS release
+  walker_1100      PASS release
+  sukhona_fc_1100  PASS release
+
+Releases 1.0 and 1.1 rebuilt exactly
+------------------------------------
+
+The final DEFs and netlists of the walker, the 1.0 top and the 1.1 top,
+the synthesized netlists of the walker and the 1.0 top, are equal byte for
+byte to those of run s-4. The grade's final DEFs, netlists and synthesized
+netlists are equal to those of the sign-off runs w1100-signoff-3 and
+t1100-signoff-2, and so are its sign-off figures.
+
+Main figures of the grade
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``walker_1100``
+     - ``sukhona_fc_1100``
+   * - setup, ``func``, SS
+     - +68.6 ps
+     - +79.7 ps
+   * - hold, FF
+     - +13.6 ps
+     - +10.1 ps
+   * - setup, ``shift``, SS
+     - +9,159.6 ps
+     - +4,910.9 ps
+   * - static IR drop
+     - 0.392%
+     - 1.299%
+   * - power, SS, workload
+     - 112.9 mW
+     - 686.8 mW for the block
+   * - cells placed
+     - 19,508
+     - 20,968
+
+Excerpts of the grade's own checks
+----------------------------------
+
+Flat timing of both grade levels::
+
+  flat func SS: setup WNS 77.4 ps, TNS 0.0 ps, hold WNS 31.5 ps, TNS 0.0 ps
+  flat func FF: setup WNS 261.7 ps, TNS 0.0 ps, hold WNS 10.1 ps, TNS 0.0 ps
+  crossing func SS setup: 108.4 ps from u_dispatcher.req_data[127]$_DFFE_PP_/QN to u_walker2/in_data[127]$_DFF_P_/D
+  crossing func FF hold: 33.5 ps from u_walker1/u_rule_stage.resp_lower[8]$_SDFF_PP0_/QN to u_result_merge.g_queue[1].u_queue.storage[0][8]$_DFFE_PP_/D
+
+Static drop of both levels::
+
+  VDD: walker 0.392% (2.47 mV at sram_clock_tap_8) + top 1.276% (8.04 mV at u_walker1) = 1.668%, limit 2%: pass
+  VSS: walker 0.368% (2.32 mV at sram_clock_tap_8) + top 1.299% (8.18 mV at u_walker0) = 1.667%, limit 2%: pass
+
+Vt share::
+
+  walker: 1308 SLVT of 19508 cells, 6.7% (limit 32%); LVT 18170, RVT 30
+  sukhona_fc: 109 SLVT of 20968 cells, 0.5% (limit 32%); LVT 20857, RVT 2
+  block (6 x walker + 1 x sukhona_fc): 7957 SLVT of 138016 cells, 5.8% (limit 32%); LVT 129877, RVT 182
+
+What stays open
+---------------
+
+Nothing fails. The weaknesses of the grade without a check of their own
+are listed in the README: the port budgets are held to a measurement that
+no step compares with them, the walker's rule channels are close to full on
+M2, and the top's M8 and M9 straps are at the deck's widest.
