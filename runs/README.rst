@@ -581,7 +581,6 @@ The top's cell counts include its six walker instances. Records:
 - ``walker_port_registers.rst``: t-place-2 to t-place-3
 - ``mutants.rst``: the mutant runs and the tests they led to
 - ``grade_1100.rst``: the 1.1 GHz grade, w1100-place-1 to t1100-signoff-2
-- ``release.rst``: release 1.2 (run s-5)
 - ``coverage.rst``: line and branch coverage at both levels
 - ``walker_clock_tree.rst``: w-cts-1 to w-cts-4 and the tree's options
 - ``walker_routing.rst``: w-grt-1 to w-signoff-4, with the power grid and
@@ -591,6 +590,6 @@ The top's cell counts include its six walker instances. Records:
   end-to-end run s-1
 - ``closure.rst``: w-grt-5 to w-signoff-6, t-cts-3 to t-signoff-3, the
   flat timing stop of run s-2 and its fix
-- ``release.rst``: release 1.0 (run s-3) and release 1.1 (run s-4), with
-  their verdicts and excerpts
+- ``release.rst``: release 1.0 (run s-3), release 1.1 (run s-4) and release
+  1.2 (run s-5), with their verdicts and excerpts
 - ``eco_mask.rst``: the release 1.1 key mask ECO, e-edit-1 to e-signoff-1
