@@ -334,7 +334,9 @@ Releases 1.0 and 1.1 rebuilt exactly
 
 The final DEFs and netlists of the walker, the 1.0 top and the 1.1 top,
 the synthesized netlists of the walker and the 1.0 top, are equal byte for
-byte to those of run s-4. The grade's final DEFs, netlists and synthesized
+byte to those of run s-4, and ``scripts/gds_compare.py`` found the 1.0
+top's GDS equal to s-4's (181 cells, 635,709 shapes, no layer left by the
+XOR). The grade's final DEFs, netlists and synthesized
 netlists are equal to those of the sign-off runs w1100-signoff-3 and
 t1100-signoff-2, and so are its sign-off figures.
 
