@@ -29,22 +29,25 @@ flat-timing:
 # The top's latest and earliest delivery at each walker's request pins and
 # its need behind the response pins, from the walker's reference register
 # and without uncertainty. The walker port note derives the grade's budgets
-# from it.
+# from it. The latest request and the top's need are held to the walker's
+# maximum delays at SS, the earliest request to its minimum input delay at FF.
 SPINE_ARRIVAL := $(OWN_CHECKS)/spine_arrival
 
 .PHONY: spine-arrival
 spine-arrival:
 	@mkdir -p $(SPINE_ARRIVAL)
-	@for corner in SS FF; do \
+	@status=0; for corner in SS FF; do \
 		log=$(SPINE_ARRIVAL)/$$corner.log; \
 		CORNER_NAME=$$corner SDC=$(TOP_CONSTRAINTS)_func.sdc \
+			BARS="$$([ $$corner = SS ] && echo input_max output_max || echo input_min)" \
 			LIBS="$$([ $$corner = SS ] && echo $(SLOW_CELL_LIBS) || echo $(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
 			TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v WALKER_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
 			TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef WALKER_SPEF=$(WALKER_SIGNOFF)/parasitics/$$corner.spef \
 			TOP_TIMING=$(TOP_SIGNOFF)/timing WALKER_TIMING=$(WALKER_SIGNOFF)/timing \
-			$(LAYOUT) scripts/spine_arrival.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
-		grep -E "^spine $$corner worst" $$log; \
-	done
+			$(LAYOUT) scripts/spine_arrival.tcl > $$log 2>&1; result=$$?; \
+		grep -E "^spine $$corner (worst|bar) " $$log; \
+		if [ $$result != 0 ]; then grep -E "^Error" $$log || tail -5 $$log; status=1; fi; \
+	done; [ $$status = 0 ]
 
 # IR DROP OF BOTH LEVELS
 ir-total:

@@ -115,6 +115,73 @@ set_false_path -through [get_pins -of_objects $walkers -filter "name =~ scan_in*
 
 read_parasitics $walkers
 
+# WALKER BUDGETS
+# The bars are the port delays that the walker's own sign-off applied at this
+# corner. Its effective constraints are written in ns, and the walker's clock
+# period, which must equal the top's, confirms that scale.
+set bars [split [string trim $::env(BARS)]]
+if {![llength $bars]} { error "spine_arrival.tcl: BARS names no bar" }
+foreach side $bars {
+  if {$side ni {input_max input_min output_max}} { error "spine_arrival.tcl: unknown bar $side" }
+}
+
+set budgets [dict create]
+set walker_period ""
+set channel [open $walker_effective]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^create_clock } $line]} {
+    if {![regexp {^create_clock -name clk -period (\S+) } $line -> value] || ![string is double -strict $value]} {
+      error "spine_arrival.tcl: unparsed clock in $walker_effective: $line"
+    }
+    set walker_period [sta::time_sta_ui [expr {$value * 1e-9}]]
+  } elseif {[regexp {^set_(input|output)_delay } $line]} {
+    set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\]((?: -(?:min|max|rise|fall|add_delay))*) -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+    if {![regexp $pattern $line -> direction value options reference ports] || ![string is double -strict $value]} {
+      error "spine_arrival.tcl: unparsed line in $walker_effective: $line"
+    }
+    if {$reference ne $walker_reference} {
+      error "spine_arrival.tcl: a walker port delay counts from $reference, not $walker_reference"
+    }
+    set value [sta::time_sta_ui [expr {$value * 1e-9}]]
+    set sides {}
+    if {"-min" in $options} { lappend sides min }
+    if {"-max" in $options} { lappend sides max }
+    if {![llength $sides]} { set sides {min max} }
+
+    # Where rise and fall differ, the tighter value is the bar.
+    foreach port $ports {
+      foreach limit $sides {
+        set side ${direction}_$limit
+        set tightest $value
+        if {[dict exists $budgets $port $side]} {
+          set other [dict get $budgets $port $side]
+          set tightest [expr {$limit eq "max" ? min($value, $other) : max($value, $other)}]
+        }
+        dict set budgets $port $side $tightest
+      }
+    }
+  }
+}
+close $channel
+if {$walker_period eq ""} { error "spine_arrival.tcl: no clock in $walker_effective" }
+if {abs($walker_period - $period) > 0.01} {
+  error [format "spine_arrival.tcl: the walker's effective clock period is %.1f, the top's %.1f" $walker_period $period]
+}
+
+proc judge {side time pin} {
+  if {$side ni $::bars} return
+  set port [get_property $pin name]
+  if {![dict exists $::budgets $port $side]} {
+    error "spine_arrival.tcl: the walker's constraints give $port no $side delay"
+  }
+  set limit [dict get $::budgets $port $side]
+  set margin [expr {$side eq "input_min" ? $time - $limit : $limit - $time}]
+  if {![dict exists $::judged $side] || $margin < [lindex [dict get $::judged $side] 0]} {
+    dict set ::judged $side [list $margin $time $limit [get_full_name $pin]]
+  }
+}
+set judged [dict create]
+
 # CLOCK AT THE WALKER REGISTERS
 # Midway between the early and late arrival, as the walker's own reference
 # is chosen.
@@ -195,6 +262,7 @@ foreach walker $walkers {
     set worst ""
     foreach pin $requests {
       set time [expr {[request_arrival $copy $pin $side] - $reference}]
+      judge input_$side $time $pin
       if {$worst eq "" || ($side eq "max" ? $time > [lindex $worst 0] : $time < [lindex $worst 0])} {
         set worst [list $time [get_full_name $pin]]
       }
@@ -212,6 +280,7 @@ foreach walker $walkers {
       continue
     }
     set delay [expr {$period + $reference - $required}]
+    judge output_max $delay $pin
     if {$worst eq "" || $delay > [lindex $worst 0]} { set worst [list $delay [get_full_name $pin]] }
   }
   if {[llength $constant]} { puts "spine $corner: constant, set aside: [join $constant {, }]" }
@@ -230,3 +299,16 @@ foreach side {input_max input_min output_max} {
   }
   puts [format "spine %s worst %s %.1f %s" $corner $side {*}$worst]
 }
+
+# BARS
+# A maximum fails above its limit, the minimum below it.
+set failed {}
+foreach side $bars {
+  if {![dict exists $judged $side]} { error "spine_arrival.tcl: no $side figure to judge" }
+  lassign [dict get $judged $side] margin time limit pin
+  set verdict [expr {$margin >= 0 ? "pass" : "FAIL"}]
+  set relation [expr {$side eq "input_min" ? ">=" : "<="}]
+  puts [format "spine %s bar %s %.1f %s %.1f %s %s" $corner $side $time $relation $limit $verdict $pin]
+  if {$margin < 0} { lappend failed $side }
+}
+if {[llength $failed]} { error "spine_arrival.tcl: [join $failed {, }] outside the walker's budget at $corner" }
