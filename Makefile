@@ -6,6 +6,7 @@ include flow/walker.mk
 include flow/sukhona_fc.mk
 include flow/scan_sim.mk
 include flow/own_checks.mk
+include flow/spares.mk
 include flow/views.mk
 include eco/eco.mk
 include flow/triage.mk
@@ -49,11 +50,11 @@ ci: check-cases proofs bench-top bench-eco bench-walker bench-1100 walker-ci wal
 	$(MAKE) --no-print-directory top-check top-early WALKER_DB=$(WALKER_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory ci-1100
 
-# The 1.1 GHz walker through placement, and the grade's top on its
-# synthesized netlist.
+# The 1.1 GHz walker through placement with its spares, and the grade's top
+# on its synthesized netlist.
 .PHONY: ci-1100
 ci-1100:
-	$(MAKE) --no-print-directory walker-ci walker-early GRADE=1100
+	$(MAKE) --no-print-directory walker-ci walker-early walker-spares GRADE=1100
 	$(MAKE) --no-print-directory top-early-netlist GRADE=1100 WALKER_DB=build/walker_1100/results/asap7/walker/base/3_place.odb
 
 # PROOFS

@@ -55,7 +55,9 @@ ir-total:
 
 # FLOORPLAN TARGETS
 # Utilisation at placement start, outlines, channels, pins and the SLVT share,
-# on the layouts that were signed off.
+# on the layouts that were signed off, and the spares where the grade has
+# them.
+SPARE_CHECKED := $(if $(GRADE),$(filter 1,$(SPARES)))
 targets:
 	@status=0; \
 	python3 scripts/check_floorplan.py --config flow/walker/config.mk $(WALKER_GRADE_SETTINGS) \
@@ -67,6 +69,7 @@ targets:
 		--lef $(TECH_LEF_FILE) $(CELL_LEFS) $(WALKER_LEF) || status=1; \
 	python3 scripts/slvt_share.py walker=$(WALKER_SIGNOFF)/layout/final.def \
 		sukhona_fc=$(TOP_SIGNOFF)/layout/final.def || status=1; \
+	$(if $(SPARE_CHECKED),$(MAKE) --no-print-directory spare-check || status=1;) \
 	[ $$status = 0 ]
 
 # SIGN-OFF OF EVERY LEVEL
@@ -87,11 +90,12 @@ FINAL_GATE_NETLISTS := WALKER_GATE_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
 
 # The 1.0 GHz grade holds the 1.1 ECO top as well.
 SIGNOFF_STEPS_1000 := walker-final top-final eco-final walker-signoff top-signoff eco-signoff eco-sinks \
-	walker-scan-shift top-scan-shift top-four-state flat-timing ir-total targets macro-map-check level-views \
-	views-compare eco-scan-shift eco-four-state eco-flat-timing eco-ir-total eco-targets eco-views \
+	walker-scan-shift top-scan-shift top-four-state flat-timing spine-arrival ir-total targets macro-map-check \
+	level-views views-compare eco-scan-shift eco-four-state eco-flat-timing eco-ir-total eco-targets eco-views \
 	eco-views-compare
 SIGNOFF_STEPS_1100 := walker-final top-final walker-signoff top-signoff walker-scan-shift top-scan-shift \
-	top-four-state flat-timing ir-total targets macro-map-check level-views views-compare
+	top-four-state flat-timing spine-arrival ir-total targets macro-map-check level-views views-compare \
+	release-1.2-rebuild
 GRADE_NAME := $(or $(GRADE),1000)
 
 .PHONY: grade-signoff signoff-1000 signoff-1100

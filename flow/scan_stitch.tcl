@@ -1,3 +1,7 @@
+# SPARE CELLS
+# Where the grade asks for them, the spare clusters join ahead of the chains.
+if {[info exists ::env(SPARES_TCL)]} { source $::env(SPARES_TCL) }
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

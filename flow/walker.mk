@@ -5,7 +5,7 @@ include flow/asap7.mk
 include flow/grade.mk
 include tools/tools.mk
 
-WALKER_BUILD := build/walker$(GRADE_SUFFIX)
+WALKER_BUILD := build/walker$(BUILD_SUFFIX)
 WALKER_RESULTS := $(WALKER_BUILD)/results/asap7/walker/base
 WALKER_UNITS ?= $(addprefix rtl/,walker.sv context_store.sv node_loop.sv cut_unit.sv \
 	rule_stage.sv rule_compare.sv write_port.sv sram_256x64.sv sram_64x256.sv clock_gate.sv)
@@ -20,6 +20,8 @@ WALKER_CONFIG := signoff/walker$(GRADE_SUFFIX).toml
 # a file of its own that includes them.
 WALKER_GRADE_SETTINGS := $(if $(GRADE),flow/walker/grade_$(GRADE).mk)
 WALKER_DESIGN_CONFIG := flow/walker/$(if $(GRADE),grade_$(GRADE),config).mk
+WALKER_SPARE_MAP := flow/walker/spare_map$(GRADE_SUFFIX).csv
+WALKER_SPARE_FILES := $(if $(filter 1,$(SPARES)),$(if $(GRADE),flow/spares.tcl flow/spare_cluster.csv $(WALKER_SPARE_MAP)))
 
 SYNTH_LIBRARIES = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 EQUIV_LIBRARIES = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
@@ -27,7 +29,7 @@ EQUIV_LIBRARIES = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 walker_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(WALKER_DESIGN_CONFIG)) WORK_HOME=$(abspath $(WALKER_BUILD)) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(SPARE_SETTING)
 walker_layout = RESULTS=$(WALKER_RESULTS) SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
 	$(LAYOUT)
 
@@ -83,7 +85,7 @@ walker-place: $(WALKER_BUILD)/placed.def
 
 $(WALKER_BUILD)/stamps/global_place: $(WALKER_BUILD)/floorplan.def FORCE
 	$(call content_stamp,$(WALKER_BUILD)/floorplan.def flow/walker/config.mk flow/scan_stitch.tcl \
-		$(WALKER_GRADE_SETTINGS))
+		$(WALKER_GRADE_SETTINGS) $(WALKER_SPARE_FILES))
 
 $(WALKER_BUILD)/global_place.def: $(WALKER_BUILD)/stamps/global_place
 	$(walker_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -9,6 +9,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 OTHER_FLOP = re.compile(r"^(DFF|ASYNC_DFF)\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx\w+|HB\d+xp\d+|CKBUFx\w+)_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx\w+|INVxp\w+|CKINVDCx\w+)_ASAP7_75t_")
+SPARE_FLOP = re.compile(r"(^|[./])spare_c\d+_flop_\d+$")
 
 
 class NetlistError(Exception):
@@ -332,13 +333,17 @@ def main():
             continue
         for flop in result["flops"]:
             covered[flop] = covered.get(flop, 0) + 1
-        print(f"traced chain {chain}: {length} flops, inversion {inversion} ({route})")
+        spares = sum(1 for flop in result["flops"] if SPARE_FLOP.search(flop))
+        spare_note = f" with {spares} spare flops" if spares else ""
+        print(f"traced chain {chain}: {length} flops{spare_note}, inversion {inversion} ({route})")
         plusargs += [f"+length{chain}={length}", f"+inversion{chain}={inversion}"]
 
     scan, other = tracer.flops(arguments.top)
     missing = [flop for flop in scan if flop not in covered]
     repeated = [flop for flop, count in covered.items() if count > 1]
-    print(f"traced {len(covered)} of {len(scan)} scan flops, {len(other)} flip-flops without scan")
+    spare_total = sum(1 for flop in scan if SPARE_FLOP.search(flop))
+    spare_note = f" ({sum(1 for flop in covered if SPARE_FLOP.search(flop))} of {spare_total} spare flops)" if spare_total else ""
+    print(f"traced {len(covered)} of {len(scan)} scan flops{spare_note}, {len(other)} flip-flops without scan")
     checks = [("without scan", other)]
     if not faults:
         checks += [("on no chain", missing), ("on two chains", repeated)]

@@ -10,3 +10,14 @@ export SDC_FILE = $(PROJECT)/constraints/walker_1100_flow.sdc
 # w1100-grt-2 and w1100-grt-4), with the channels' cells piled near the
 # stack gap. At 0.52 they spread along the channels and no edge is over.
 export PLACE_DENSITY = 0.52
+
+# SPARE CELLS
+# Clusters of spare gates and flops for metal-only changes, at the places of
+# the generated spare map. The stitch creates them once global placement
+# is done, ahead of the chains, and the placer legalizes them with the rest.
+SPARES ?= 1
+ifeq ($(SPARES),1)
+export SPARES_TCL = $(PROJECT)/flow/spares.tcl
+export SPARE_CLUSTER = $(PROJECT)/flow/spare_cluster.csv
+export SPARE_MAP = $(WALKER_FLOW)/spare_map_1100.csv
+endif
