@@ -87,15 +87,15 @@ walker_1100,bench_rule_write_gap_cycles,4
 walker_1100,bench_rule_write_hold_cycles,4
 walker_1100,bench_workload_end_ns,3560.6
 walker_1100,bench_workload_start_ns,1379
-walker_1100,cell_area_um2,2877.23
+walker_1100,cell_area_um2,3013.04
 walker_1100,core_area_um2,33199
 walker_1100,die_area_um2,33199
 walker_1100,excepted_endpoints,0
 walker_1100,exceptions,1
-walker_1100,hold_slack_ns,0.013619
+walker_1100,hold_slack_ns,0.014044
 walker_1100,period_ns,0.909
-walker_1100,power_mw,112.874
-walker_1100,setup_slack_ns,0.068631
+walker_1100,power_mw,113.21
+walker_1100,setup_slack_ns,0.0597
 walker_1100,synth_cells,12653
-walker_1100,timed_endpoints,22757
-walker_1100,wire_length_um,392675
+walker_1100,timed_endpoints,23009
+walker_1100,wire_length_um,394044
