@@ -72,6 +72,33 @@ pictures: build/walker/final.def build/sukhona_fc/final.def
 	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS) $(WALKER_LEF)" DEF=build/sukhona_fc/final.def \
 		IMAGE=doc/images/sukhona_fc.png RESOLUTION=1.0 openroad -no_init -exit scripts/layout_picture.tcl
 
+# The 1.1 GHz grade, with the spare cells marked and numbered by cluster,
+# and the walker's global-route congestion on M2 beside the rule channels.
+GRADE_WALKER_LEF := build/sukhona_fc_1100/walker/walker.lef
+CONGESTION_1100 := build/walker_1100/congestion
+.PHONY: pictures-1100 congestion-map-1100
+pictures-1100: build/walker_1100/final.def build/sukhona_fc_1100/final.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS)" DEF=build/walker_1100/final.def \
+		HIGHLIGHT='spare_*' LABELS='^spare_c([0-9]+)_' HIDE='Shape Types/Routing/*' \
+		IMAGE=doc/images/walker_1100.png RESOLUTION=0.25 openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS) $(GRADE_WALKER_LEF)" \
+		DEF=build/sukhona_fc_1100/final.def IMAGE=doc/images/sukhona_fc_1100.png RESOLUTION=1.0 \
+		openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS) $(GRADE_WALKER_LEF)" \
+		DEF=build/sukhona_fc_1100/final.def HIGHLIGHT='spare_*' HIDE='Shape Types/Routing/*' \
+		AREA='170 0 280 520' IMAGE=doc/images/sukhona_fc_1100_spine.png RESOLUTION=0.25 \
+		openroad -no_init -exit scripts/layout_picture.tcl
+
+congestion-map-1100: build/walker_1100/global_route.def
+	mkdir -p $(CONGESTION_1100)
+	DB=build/walker_1100/results/asap7/walker/base/5_1_grt.odb MAP=$(CONGESTION_1100)/map.csv \
+		DEF=$(CONGESTION_1100)/global_route.def REPORT=$(CONGESTION_1100)/rule_channels.rpt \
+		ADJUSTMENTS=flow/walker/global_route.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+		$(LAYOUT) scripts/congestion_map.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_AND_TECH_LEFS)" DEF=$(CONGESTION_1100)/global_route.def \
+		MAP=$(CONGESTION_1100)/map.csv LAYER=M2 IMAGE=doc/images/walker_1100_congestion_m2.png \
+		RESOLUTION=0.25 openroad -no_init -exit scripts/congestion_map.tcl
+
 # FOUR-STATE RUNS
 # The bench's reset and configuration runs in a four-state simulator, where an
 # unknown control output after reset fails the bench's own checks.
