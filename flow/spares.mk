@@ -9,13 +9,32 @@ spare_plan_walker = python3 scripts/spare_plan.py --level walker --floorplan $(W
 	--lef $(MACRO_LEFS) --out $(1)
 spare_plan_top = python3 scripts/spare_plan.py --level top --floorplan $(TOP_BUILD)/floorplan.def \
 	--lef $(WALKER_LEF) --demand $(SPARE_DEMAND) --out $(1)
+spare_demand = python3 scripts/spare_demand.py --patch build/eco/patch/patch.json --changed-def build/eco/final.def \
+	--base-def build/sukhona_fc/final.def --cluster flow/spare_cluster.csv --liberty $(SLOW_CELL_LIBS) \
+	--expect-repair 13 --output $(1)
 spare_check = python3 scripts/spare_check.py --level $(1) --def $(2) --cluster flow/spare_cluster.csv
 
-.PHONY: spare-maps walker-spares spare-check
+write_spare_doc = python3 scripts/spare_map.py --walker-map $(WALKER_SPARE_MAP) --walker-def $(WALKER_BUILD)/final.def \
+	--top-map $(TOP_SPARE_MAP) --top-def $(TOP_BUILD)/final.def --out $(1)
+
+.PHONY: spare-demand spare-maps spare-doc walker-spares spare-check
+
+# TOP SPARE DEMAND
+# Release 1.1's netlist difference and repair buffers, mapped onto the
+# cluster's kinds. The south region's cluster count is taken from it. The
+# ECO's files come from the 1.0 grade's build and are no prerequisites here,
+# since with GRADE set the ECO's rules would point at the grade's top.
+spare-demand:
+	$(call spare_demand,$(SPARE_DEMAND))
 
 spare-maps: $(WALKER_BUILD)/floorplan.def $(TOP_BUILD)/floorplan.def
 	$(call spare_plan_walker,$(WALKER_SPARE_MAP))
 	$(call spare_plan_top,$(TOP_SPARE_MAP))
+
+# doc/spare_map.rst lists each cluster's planned and placed centre, from
+# the final layouts.
+spare-doc:
+	$(call write_spare_doc,doc/spare_map.rst)
 
 # SPARE COUNTS AND REACH
 # Every cluster complete, inside the standard-cell area, and every cell of
@@ -30,10 +49,14 @@ walker-spares: $(WALKER_BUILD)/placed.def
 
 spare-check: $(WALKER_BUILD)/floorplan.def $(TOP_BUILD)/floorplan.def
 	@mkdir -p $(SPARE_MAP_CHECK)
+	$(call spare_demand,$(SPARE_MAP_CHECK)/spare_demand.json)
+	diff $(SPARE_DEMAND) $(SPARE_MAP_CHECK)/spare_demand.json
 	$(call spare_plan_walker,$(SPARE_MAP_CHECK)/walker.csv)
 	$(call spare_plan_top,$(SPARE_MAP_CHECK)/sukhona_fc.csv)
 	diff $(WALKER_SPARE_MAP) $(SPARE_MAP_CHECK)/walker.csv
 	diff $(TOP_SPARE_MAP) $(SPARE_MAP_CHECK)/sukhona_fc.csv
+	$(call write_spare_doc,$(SPARE_MAP_CHECK)/spare_map.rst)
+	diff doc/spare_map.rst $(SPARE_MAP_CHECK)/spare_map.rst
 	$(call spare_check,walker,$(WALKER_SIGNOFF)/layout/final.def) --lef $(SPARE_LEFS) $(MACRO_LEFS) \
 		--map $(WALKER_SPARE_MAP) --max-distance 20
 	$(call spare_check,top,$(TOP_SIGNOFF)/layout/final.def) --lef $(SPARE_LEFS) $(WALKER_LEF) \
@@ -43,8 +66,8 @@ spare-check: $(WALKER_BUILD)/floorplan.def $(TOP_BUILD)/floorplan.def
 # Both grade levels built without spares must equal release 1.2's own build
 # byte for byte. release_checksums.py wrote the committed checksums from the
 # final layouts and netlists of release run s-5.
-RELEASE_1_2_WALKER := build/walker$(GRADE_SUFFIX)_base
-RELEASE_1_2_TOP := build/sukhona_fc$(GRADE_SUFFIX)_base
+RELEASE_1_2_WALKER := build/walker_1100_base
+RELEASE_1_2_TOP := build/sukhona_fc_1100_base
 
 .PHONY: release-1.2-rebuild
 release-1.2-rebuild:

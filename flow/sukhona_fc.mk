@@ -5,7 +5,7 @@ include flow/asap7.mk
 include flow/grade.mk
 include tools/tools.mk
 
-TOP_BUILD := build/sukhona_fc$(GRADE_SUFFIX)
+TOP_BUILD := build/sukhona_fc$(BUILD_SUFFIX)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/sukhona_fc/base
 TOP_UNITS ?= $(addprefix rtl/,sukhona_fc.sv config_decoder.sv dispatcher.sv epoch_tracker.sv \
 	result_merge.sv spine_stage.sv sync_fifo.sv skid_buffer.sv round_robin_arbiter.sv)
@@ -17,6 +17,9 @@ TOP_CONFIG := signoff/sukhona_fc$(GRADE_SUFFIX).toml
 TOP_BUMPS := signoff/sukhona_fc$(GRADE_SUFFIX)_bumps.toml
 TOP_GRADE_SETTINGS := $(if $(GRADE),flow/sukhona_fc/grade_$(GRADE).mk)
 TOP_DESIGN_CONFIG := flow/sukhona_fc/$(if $(GRADE),grade_$(GRADE),config).mk
+TOP_SPARE_MAP := flow/sukhona_fc/spare_map$(GRADE_SUFFIX).csv
+TOP_SPARE_FILES := $(if $(filter 1,$(SPARES)),$(if $(GRADE),flow/spares.tcl flow/spares_release.tcl \
+	flow/spare_cluster.csv $(TOP_SPARE_MAP)))
 
 # A grade builds the top of release 1.1, the patched copy that the ECO of
 # that release builds.
@@ -47,7 +50,7 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" WALKER_LEF=$(abspath $(WALKER_LEF)) \
 	WALKER_SLOW_LIB=$(abspath $(WALKER_SLOW_LIB)) WALKER_FAST_LIB=$(abspath $(WALKER_FAST_LIB)) \
-	WALKER_INSERTION=$(abspath $(WALKER_INSERTION))
+	WALKER_INSERTION=$(abspath $(WALKER_INSERTION)) $(SPARE_SETTING)
 top_layout = RESULTS=$(TOP_RESULTS) SLOW_LIBS="$(SLOW_CELL_LIBS) $(WALKER_SLOW_LIB)" $(LAYOUT)
 
 # Each stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -129,7 +132,7 @@ top-place: $(TOP_BUILD)/placed.def
 
 $(TOP_BUILD)/stamps/global_place: $(TOP_BUILD)/floorplan.def FORCE
 	$(call top_stamp,$(TOP_BUILD)/floorplan.def $(TOP_SDC) flow/sukhona_fc/config.mk \
-		flow/sukhona_fc/scan_stitch.tcl $(TOP_GRADE_SETTINGS))
+		flow/sukhona_fc/scan_stitch.tcl $(TOP_GRADE_SETTINGS) $(TOP_SPARE_FILES))
 
 $(TOP_BUILD)/global_place.def: $(TOP_BUILD)/stamps/global_place
 	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -105,7 +105,8 @@ foreach base $row_bases {
 
 # ROW TAPS
 # Every register of the top goes to the tap of the walker row that it lies
-# beside. Row 3 holds no register of the top, so its trunk serves only the
+# beside. Row 3 holds none of the top's own registers, only the spare flops
+# of the grade with spares, so without them its trunk serves only the
 # walkers.
 set tops [dict create]
 foreach iterm $registers {

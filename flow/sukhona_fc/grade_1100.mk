@@ -12,3 +12,16 @@ export SDC_FILE = $(PROJECT)/constraints/sukhona_fc_1100_flow.sdc
 export PDN_M8_WIDTH = 2.0
 export PDN_M8_PITCH = 6.0
 export PDN_M9_WIDTH = 2.0
+
+# SPARE CELLS
+# The stitch creates the clusters after its first placement and holds them
+# fixed through global placement, which would otherwise pull each one apart
+# towards its chain neighbours. They are released for detailed placement.
+SPARES ?= 1
+ifeq ($(SPARES),1)
+export SPARES_TCL = $(PROJECT)/flow/spares.tcl
+export SPARE_CLUSTER = $(PROJECT)/flow/spare_cluster.csv
+export SPARE_MAP = $(TOP_FLOW)/spare_map_1100.csv
+export SPARE_STATUS = FIRM
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/spares_release.tcl
+endif

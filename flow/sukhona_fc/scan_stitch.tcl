@@ -3,6 +3,10 @@
 # places. The next placement starts afresh with the chains in the netlist.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS
+# Where the grade asks for them, the spare clusters join ahead of the chains.
+if {[info exists ::env(SPARES_TCL)]} { source $::env(SPARES_TCL) }
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
