@@ -26,20 +26,20 @@ sukhona_fc_1100,bench_rule_write_gap_cycles,4
 sukhona_fc_1100,bench_rule_write_hold_cycles,4
 sukhona_fc_1100,bench_workload_end_ns,3560.6
 sukhona_fc_1100,bench_workload_start_ns,1379
-sukhona_fc_1100,cell_area_um2,3110.77
+sukhona_fc_1100,cell_area_um2,3331.87
 sukhona_fc_1100,core_area_um2,247847
 sukhona_fc_1100,die_area_um2,247968
 sukhona_fc_1100,excepted_endpoints,24
 sukhona_fc_1100,exceptions,2
-sukhona_fc_1100,hold_slack_ns,0.010058
+sukhona_fc_1100,hold_slack_ns,0.009915
 sukhona_fc_1100,mlookups_per_s_1100,825
 sukhona_fc_1100,mlookups_per_s_masked_1100,687.5
 sukhona_fc_1100,period_ns,0.909
-sukhona_fc_1100,power_mw,686.788
-sukhona_fc_1100,setup_slack_ns,0.079738
-sukhona_fc_1100,synth_cells,15995
-sukhona_fc_1100,timed_endpoints,24160
-sukhona_fc_1100,wire_length_um,291807
+sukhona_fc_1100,power_mw,689.137
+sukhona_fc_1100,setup_slack_ns,0.044846
+sukhona_fc_1100,synth_cells,15937
+sukhona_fc_1100,timed_endpoints,24604
+sukhona_fc_1100,wire_length_um,293753
 sukhona_fc_eco,bench_lookup_latency_cycles,42
 sukhona_fc_eco,bench_mlookups_per_s,750
 sukhona_fc_eco,bench_mlookups_per_s_masked,625
