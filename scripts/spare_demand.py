@@ -468,51 +468,61 @@ def clusters_for(need, per_cluster):
 
 
 def choose(choices, fixed, per_cluster):
-    # Exhaustive search over one variant a family: the lowest cluster count
-    # first, then the fewest cells, then the variant listed first.
-    order = sorted(choices, key=lambda family: -choices[family][0])
+    # Exhaustive search over one recipe a family for the lowest cluster
+    # count. Recipes with fewer cells are tried first, so among equal counts
+    # the first found is also lean.
+    order = sorted(choices, key=lambda family: (-choices[family][0], family))
     counts = [choices[family][0] for family in order]
-    options = [choices[family][1] for family in order]
+    options = [sorted(choices[family][1], key=lambda option: sum(option[1].values())) for family in order]
     kinds = list(per_cluster)
     clusters = clusters_for(fixed, per_cluster)
     while True:
         capacity = [math.floor(clusters * per_cluster[kind] / MARGIN) - fixed[kind] for kind in kinds]
         if min(capacity) >= 0:
-            best = search(counts, options, kinds, capacity)
-            if best is not None:
-                return clusters, dict(zip(order, best))
+            found = feasible(counts, options, kinds, per_cluster, capacity)
+            if found is not None:
+                return clusters, {family: options[depth][index][0] for depth, (family, index)
+                                  in enumerate(zip(order, found))}
         clusters += 1
 
 
-def search(counts, options, kinds, capacity):
-    least = [min(sum(option[1].values()) for option in family) for family in options]
-    remaining = [sum(count * cells for count, cells in zip(counts[depth:], least[depth:]))
-                 for depth in range(len(counts) + 1)]
-    best = [None, None]
+def feasible(counts, options, kinds, per_cluster, capacity):
+    # Each bound sums the per-cluster shares of a group of kinds, which no
+    # choice of the remaining families can bring below its least value.
+    groups = [[k] for k in range(len(kinds))] + [list(range(len(kinds)))]
+    groups.append([k for k, kind in enumerate(kinds) if kind in dict(NOT_FORMS)])
+    vectors = [[[count * option[1].get(kind, 0) for kind in kinds] for option in family]
+               for count, family in zip(counts, options)]
+    weight = [1.0 / per_cluster[kind] for kind in kinds]
+    least = []
+    for group in groups:
+        suffix = [0.0] * (len(counts) + 1)
+        for depth in range(len(counts) - 1, -1, -1):
+            suffix[depth] = suffix[depth + 1] + min(sum(vector[k] * weight[k] for k in group)
+                                                    for vector in vectors[depth])
+        least.append(suffix)
     failed = set()
 
-    def step(depth, left, cells, picked):
-        if best[1] is not None and cells + remaining[depth] >= best[1]:
-            return
+    def step(depth, left):
         if depth == len(counts):
-            best[0], best[1] = list(picked), cells
-            return
+            return []
+        for group, suffix in zip(groups, least):
+            if suffix[depth] > sum(left[k] * weight[k] for k in group) + 1e-9:
+                return None
         state = (depth, tuple(left))
         if state in failed:
-            return
-        found_before = best[1]
-        for index, (gates, used) in enumerate(options[depth]):
-            after = [left[k] - counts[depth] * used.get(kind, 0) for k, kind in enumerate(kinds)]
+            return None
+        for index, vector in enumerate(vectors[depth]):
+            after = [room - used for room, used in zip(left, vector)]
             if min(after) < 0:
                 continue
-            picked.append(index)
-            step(depth + 1, after, cells + counts[depth] * sum(used.values()), picked)
-            picked.pop()
-        if best[1] is None and found_before is None:
-            failed.add(state)
+            rest = step(depth + 1, after)
+            if rest is not None:
+                return [index] + rest
+        failed.add(state)
+        return None
 
-    step(0, list(capacity), 0, [])
-    return best[0]
+    return step(0, list(capacity))
 
 
 def summary(gates):
@@ -579,7 +589,7 @@ def main():
 
         searched = {family: choice for family, choice in choices.items() if len(choice[1]) > 1}
         south_clusters, picked = choose(searched, fixed, per_cluster)
-        recipe_of = {family: choice[1][picked.get(family, 0)][0] for family, choice in choices.items()}
+        recipe_of = {family: picked.get(family, choice[1][0][0]) for family, choice in choices.items()}
     except DemandError as error:
         sys.exit(f"spare_demand.py: {error}")
 
