@@ -318,3 +318,80 @@ budgets at 909 ps (479 ps for an input path and 429 ps for an output path
 after the uncertainty), scan shift at 10 ns, hold at FF, the limits against
 the plan, 825 and 687.5 M lookups/s, the bench clock at 100 fs precision,
 and latency counted in cycles.
+
+Release 1.3 change
+------------------
+
+Release 1.3 adds spare cells to both levels of the 1.1 GHz grade, so that a
+change found after the masks are made can be made in the metal layers
+alone. The plan's section on the spares was reviewed from the requirements
+and the whole plan, with the cluster reach, the top's spare count, scan and
+the release 1.2 rebuild worked through as concrete cases. The plan was
+changed for each row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Clusters only at the rule channels' mouths leave the channel logic
+       out of reach. A rule channel is 18.5 um wide and runs 94 um north
+       from its only mouth, so its muxes, rule register and comparators lie
+       up to about 90 um from a spare, and a fix there would run a long
+       wire through a channel within one M2 track of its capacity.
+     - serious
+     - Three clusters in each rule channel and one in each node channel.
+       The targets check measures the largest distance from a standard cell
+       to its nearest cluster and fails above 20 um, and the route gate
+       must stay clean with the clusters in place.
+     - ``make targets`` on the grade walker (``spare-check``), the grade
+       walker's global route and its congestion map in the grade's spare
+       record (``runs/spares_1100.rst``), the walker's sign-off
+   * - S2
+     - The top's south spares do not hold a change the size of release
+       1.1. Two thirds of 35 clusters of nine logic gates is 207 gates
+       against 199 logic cells of that change, and the mask logic alone
+       needs twelve more gates once each AND becomes a NAND2 and an INV and
+       each load-enabled flop a mux of AOI22 and INV.
+     - serious
+     - The cluster gains AND2, OR2, AOI21 and OAI21. Release 1.1's netlist
+       difference is mapped onto the cluster's kinds, and the south region
+       gets half as many spares again as that mapping needs.
+     - the mapping and the count by region in the spare record,
+       ``make targets`` (count by kind and cluster)
+   * - S3
+     - A spare flop that a later change uses is functional state outside
+       every chain, which breaks full scan, and a scan check that exempts
+       spares by name still passes.
+     - serious
+     - Spare flops are scan flops, created before the chains are stitched
+       by location. They join the chains with SE on ``scan_en`` and D tied
+       low, and a later change rewires D and Q only.
+     - scan shift through every chain of both grade levels, with the spare
+       flops counted in each chain's trace (``walker-scan-shift``,
+       ``top-scan-shift``)
+   * - S4
+     - A release 1.2 rebuild without spares, checked once, can drift
+       unseen. CI and sign-off build only the grade with spares, so an edit
+       in a shared hook can change release 1.2's layouts while every check
+       passes.
+     - minor
+     - ``make signoff`` rebuilds both grade levels with ``SPARES=0`` and
+       compares their final DEFs and netlists with committed checksums of
+       release 1.2's build, failing on any difference.
+     - ``release-1.2-rebuild`` in ``make signoff``, seen failing on a
+       changed byte
+   * - S5
+     - The name pattern ``spare_c<cc>_<kind><n>`` gives ``spare_c07_nand21``
+       for the first NAND2 of cluster 07, which reads as NAND number 21, and
+       a check that counts by kind misses names of the other form.
+     - note
+     - The pattern is ``spare_c<cc>_<kind>_<n>``, as in
+       ``spare_c07_nand2_1``, and a spare name of any other form fails the
+       check.
+     - ``make targets`` (the spare check counts by kind from the names)

@@ -344,6 +344,14 @@ over the larger of the two references. The minimum input delay stays at
      - 0 and 350
      - 10 fF
 
+``make spine-arrival`` holds each grade's measured spine to these
+budgets and runs in ``make signoff``. It fails when the latest request at
+SS comes after the walker's maximum input delay, when the top needs more
+after a response pin at SS than the walker's output delay leaves, or when
+the earliest request at FF comes before the minimum input delay. Each
+limit is read, port by port, from the constraints that the walker's own
+sign-off run applied, so the bars follow the walker of the grade.
+
 Behind its pins the walker keeps the rest of the 909 ps cycle. Its
 slow-corner timing model needs 46 ps from a request pin to setup, with
 hold buffers of about 80 ps in front, and 77 ps from the clock to a response
