@@ -16,7 +16,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 # TEST CASES
-# The committed cases are regenerated into build/ and must be identical.
+# The committed cases are regenerated into build/ and must be identical. The
+# ECO patterns and the release 1.2 checksums have generators of their own.
 .PHONY: cases check-cases
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -25,7 +26,7 @@ check-cases:
 	rm -rf build/cases
 	mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py build/cases
-	diff -r -x eco_patterns.json tests/cases build/cases
+	diff -r -x eco_patterns.json -x release_1_2.sha256 tests/cases build/cases
 
 # FUNCTION
 .PHONY: bench-walker bench-top
