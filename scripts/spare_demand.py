@@ -318,6 +318,8 @@ def behaviour(name, cells):
         if ff.get("clocked_on") != "CLK" or "next_state" not in ff:
             raise DemandError(f"{name} is not a rising-edge flop on CLK, as the spare flop is")
         inputs.remove("CLK")
+        if len(ff["state"]) != 2:
+            raise DemandError(f"cannot read the ff group of {name}")
         state = expression(ff["next_state"])
         trees = {pin: substitute(tree, {ff["state"][0]: state, ff["state"][1]: ("not", state)})
                  for pin, tree in trees.items()}
@@ -346,6 +348,8 @@ def realize(gates, values, mask, kinds):
     nets = dict(values)
     for gate in gates:
         output, kind, arguments = parse_gate(gate)
+        if output in nets:
+            raise DemandError(f"recipe gate '{gate}' drives '{output}' a second time")
         if kind not in kinds:
             raise DemandError(f"recipe gate '{gate}' names no kind of the cluster")
         inputs, trees = kinds[kind]
@@ -526,7 +530,12 @@ def feasible(counts, options, kinds, per_cluster, capacity):
 
 
 def summary(gates):
-    used = usage(gates)
+    # A gate with all its inputs joined is named as the inverter it stands for
+    used = Counter()
+    for gate in gates:
+        _, kind, arguments = parse_gate(gate)
+        joined = len(arguments) > 1 and len(set(arguments)) == 1
+        used[f"{kind} as inv" if joined else kind] += 1
     return " + ".join(f"{used[kind]} {kind}" if used[kind] > 1 else kind for kind in used)
 
 
@@ -556,6 +565,16 @@ def main():
         netlist, registers, repair, relaid = added_cells(args.patch, args.changed_def, args.base_def,
                                                          args.expect_repair)
 
+        # RECIPE CHECK ON EVERY MASTER OF A FAMILY
+        checked = 0
+        for master in sorted(cells):
+            match = FAMILY.match(master)
+            if match and match.group(1) in RECIPES:
+                for recipe in RECIPES[match.group(1)]:
+                    for gates in variants(recipe):
+                        check_recipe(master, gates, cells, kinds)
+                        checked += 1
+
         # RECIPES BY MASTER
         repair_count = Counter(repair.values())
         demand = Counter(netlist.values()) + repair_count
@@ -573,14 +592,12 @@ def main():
             options = []
             for recipe in RECIPES[family]:
                 for gates in variants(recipe):
-                    for master in masters:
-                        check_recipe(master, gates, cells, kinds)
                     used = usage(gates)
                     if all(used != other for _, other in options):
                         options.append((gates, used))
-            options = [option for option in options
-                       if not any(other[1] != option[1] and all(other[1][kind] <= option[1][kind] for kind in other[1])
-                                  for other in options)]
+            options = [option for option in options if not any(
+                other[1] != option[1] and all(other[1][kind] <= option[1][kind] for kind in other[1])
+                for other in options)]
             count = sum(demand[master] for master in masters)
             if len(options) == 1:
                 for kind, number in options[0][1].items():
@@ -609,6 +626,7 @@ def main():
     if clusters_for(need, per_cluster) != south_clusters:
         sys.exit("spare_demand.py: recipe choice and cluster count disagree")
 
+    print(f"recipes checked against the Liberty: {checked}")
     print(f"added cells: {len(netlist)} from the netlist ({len(registers)} registers), {len(repair)} repair "
           f"({', '.join(f'{master} x{count}' for master, count in sorted(repair_count.items()))})")
     for (before, after), count in sorted(relaid.items()):
@@ -632,9 +650,11 @@ def main():
         "added_cells": {"netlist": len(netlist), "registers": len(registers), "repair": len(repair)},
         "repair_masters": dict(sorted(repair_count.items())),
         "margin": MARGIN,
-        "choice": "one recipe a master family, the lowest cluster count first, then the fewest cells",
+        "choice": "one recipe a master family, chosen by exhaustive search for the lowest cluster count, "
+                  "recipes with fewer cells tried first",
         "masters": table,
         "need": dict(need),
+        "clusters_by_kind": {kind: math.ceil(MARGIN * need[kind] / per_cluster[kind]) for kind in per_cluster},
         "per_cluster": per_cluster,
         "provided": provided,
         "south_clusters": south_clusters,
