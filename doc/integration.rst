@@ -1111,3 +1111,151 @@ those of the 1.0 grade's release 1.1.
 
 Every timing figure that passes through a walker stays an estimate, as
 section Estimates gives.
+
+Release 1.3 hand-off, spare cells in the 1.1 GHz grade
+------------------------------------------------------
+
+Release 1.3 is the 1.1 GHz grade of release 1.2 with spare cells at both
+levels, as the base for changes made in the metal layers alone. Ports, pin
+order, outlines, floorplans, power grid, clock structure and the function
+are those of release 1.2, and the descriptions of release 1.2 above hold
+except where this section differs. The grade's views in
+``build/views_1100/`` are written from the layouts with spares.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Every cluster holds the same 16 LVT cells and two ties, as
+``flow/spare_cluster.csv`` lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``inv``
+     - INVx1
+     - 2
+   * - ``nand2``
+     - NAND2x1
+     - 2
+   * - ``nor2``
+     - NOR2x1
+     - 2
+   * - ``and2``, ``or2``
+     - AND2x2, OR2x2
+     - 1 each
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+   * - ``xor2``
+     - XOR2x1
+     - 1
+   * - ``buf``
+     - BUFx4
+     - 1
+   * - ``flop``
+     - SDFHx1, the design's scan flop
+     - 2
+   * - ``tie_lo``, ``tie_hi``
+     - TIELOx1, TIEHIx1
+     - 1 each
+
+Cell ``n`` of a kind in cluster ``cc`` is ``spare_c<cc>_<kind>_<n>``
+(``spare_c07_nand2_1``), and its ties are ``spare_c<cc>_tie_lo`` and
+``spare_c<cc>_tie_hi``. The inputs of the NAND2 and AND2 cells are on the
+high tie (net ``spare_c<cc>_net_hi``), all other gate inputs on the low tie
+(``spare_c<cc>_net_lo``), and gate outputs are open. Gates, ties and tie
+nets carry ``dont_touch`` in the database. The flops are on the ungated
+``clk`` net of their level's tree, with D on the low tie, SE on
+``scan_en`` and SI and QN in a scan chain like any flop.
+
+``doc/spare_map.rst`` gives each cluster's region and its planned and
+placed centre. The walker has 42 clusters: three in each rule channel,
+one in each node channel, and a lattice over the band between the node
+band and the rule array, the strip west of the rule array and the node
+band west of the node SRAMs, so that every standard cell lies within
+17.6 um of a cluster centre. The top has 68 clusters in the south region,
+around the decoder and the dispatcher, and two beside each walker row in
+the spine, and none in the channels between walkers.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on this base keeps every cell where it is and changes only the
+routing layers and their vias:
+
+- Layers that may change are V1 to V6 and M2 to M6 in the walker, V1 to
+  V7 and M2 to M7 in the top. The cells' own layers, M1 and everything below
+  it, stay, as do the supply grid, the walker's pins on M4 and the top's
+  pins on M5.
+- Only spare cells are used, by name from the spare map. A used gate is
+  taken off its tie net on the inputs that the change needs, and its output
+  is connected to the new load. Inputs that the change does not need stay
+  tied. The ``dont_touch`` of the used cell and of its cluster's tie nets
+  must be cleared for the edit and set again afterwards.
+- A spare flop is used by moving its D from the low tie to the new logic
+  and taking its QN, which still drives the next flop's SI, so the flop
+  stays in its chain and the chain's length and inversion do not change.
+  Its clock and SE stay as they are. SDFHx1 has no Q, so a true output
+  costs a spare inverter.
+- Hold and slew on the new nets can be repaired with the cluster's BUFx4
+  and inverters only. Repair that sizes or adds cells is not a metal-only
+  change.
+- The edited database is routed incrementally: the changed nets' wires are
+  destroyed, the global route is started and ended incrementally around
+  them, and the detailed router completes them. The clock tree, ports and
+  every other net keep their wires.
+- The change is signed off like release 1.1, with the grade's limits and a
+  ``[frozen]`` table that keeps ports, pins, pin order, outline, placement
+  and the clock tree, with no cell added or removed.
+
+Clock, scan and power with spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are sinks of the walker's tree, so the walker's insertion
+delay at its port registers is 326.3 ps at SS and 209.2 ps at FF (release
+1.2: 300.8 and 195.2 ps), and its views give these figures. The top's delay
+lines were solved again for them, and the top's tree reaches its registers
+575.6 ps after ``clk`` at SS and 365.4 ps at FF. The walker's port budgets
+stay 620 ps in and 655 ps out.
+
+The block has 12 chains of 2,192 to 2,194 flops, 26,316 flops in all, of
+which 652 are spare flops (84 in each walker, 148 in the top). Chains 1, 2,
+5, 6, 9 and 10 are inverted at ``scan_out`` and the others not, so a full
+load takes 2,194 shift cycles. A metal-only change that uses spare flops
+keeps these lengths and inversions. The block draws 689.1 mW at SS in the
+workload, 113.2 mW of it in each walker.
+
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the sign-off runs w1300-signoff-2 and t1300-signoff-2
+and the own checks on their layouts, beside those of release 1.2
+(``runs/spares_1100.rst`` gives more).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - walker setup, ``func`` SS, and hold, FF
+     - +68.6 ps, +13.6 ps
+     - +59.7 ps, +14.0 ps
+   * - top setup, ``func`` SS, and hold, FF
+     - +79.7 ps, +10.1 ps
+     - +44.8 ps, +9.9 ps
+   * - IR drop of both levels, ``VDD`` and ``VSS``
+     - 1.668%, 1.667%
+     - 1.699%, 1.675%
+   * - cells placed, walker and top
+     - 19,508 and 20,968
+     - 20,803 and 22,813
+   * - spare clusters and cells, walker and top
+     - none
+     - 42 and 756, 74 and 1,332
+   * - largest distance from a walker cell to a cluster
+     -
+     - 17.6 um

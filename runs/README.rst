@@ -573,6 +573,83 @@ sign-off run reports.
      - 0
      -
      -
+   * - w1300-place-1
+     - walker_1100 with spares
+     - 97fab5b
+     - global and detailed placement, first spare plan, CI checks and equivalence pass
+     -
+     -
+     -
+     - not routed
+     - not routed
+     -
+     -
+   * - w1300-grt-1
+     - walker_1100 with spares
+     - 97fab5b
+     - global route of the first plan, stopped in detailed routing when the plan changed
+     - +35.2 (global route)
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     -
+     -
+   * - w1300-signoff-1
+     - walker_1100 with spares
+     - 97fab5b
+     - sign-off FAIL on record alone (cell area 3,013 against 2,877 um2 of release 1.2)
+     - +59.7
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 33,199
+     - 20,803
+   * - w1300-signoff-2
+     - walker_1100 with spares
+     - 97fab5b
+     - sign-off PASS, recorded
+     - +59.7
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 33,199
+     - 20,803
+   * - r12-rebuild-2
+     - walker_1100, sukhona_fc_1100 without spares
+     - 97fab5b
+     - both levels to GDS with ``SPARES=0``, final DEFs and netlists equal release 1.2's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - t1300-signoff-1
+     - sukhona_fc_1100 with spares
+     - ec8fa2e
+     - sign-off FAIL on record alone, map taken from the release 1.2 top's floorplan
+     - +97.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 247,968
+     -
+   * - t1300-signoff-2
+     - sukhona_fc_1100 with spares
+     - ec8fa2e
+     - sign-off PASS, recorded, map from the final floorplan
+     - +44.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 247,968
+     - 147,631 (22,813 in the top)
 
 The top's cell counts include its six walker instances. Records:
 
@@ -581,6 +658,8 @@ The top's cell counts include its six walker instances. Records:
 - ``walker_port_registers.rst``: t-place-2 to t-place-3
 - ``mutants.rst``: the mutant runs and the tests they led to
 - ``grade_1100.rst``: the 1.1 GHz grade, w1100-place-1 to t1100-signoff-2
+- ``spares_1100.rst``: spare cells in the grade, w1300-place-1 to
+  t1300-signoff-2
 - ``coverage.rst``: line and branch coverage at both levels
 - ``walker_clock_tree.rst``: w-cts-1 to w-cts-4 and the tree's options
 - ``walker_routing.rst``: w-grt-1 to w-signoff-4, with the power grid and
