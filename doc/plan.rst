@@ -480,3 +480,36 @@ rebuilding exactly.
   settings on top of those of 1.0 (``flow/*/grade_1100.mk``), build folders
   and sign-off configurations. ``make GRADE=1100`` builds it, and
   ``make signoff`` signs off both grades.
+
+Release 1.3: spare cells in the 1.1 GHz grade
+---------------------------------------------
+
+A change found after the masks are made has to be made in the metal layers
+alone, and that needs spare gates in the base layers. Release 1.3 adds them
+to both levels of the 1.1 GHz grade, which carries the function of release
+1.1 in one build and is the base taken forward. Everything else of release
+1.2 stays: its levels, limits and targets, the RTL, ports, pin order,
+outlines, floorplans, power grid and clock structure. The 1.0 GHz grade
+stays exactly as it is.
+
+- A cluster is two INV, two NAND2, two NOR2, one each of AND2, OR2, AOI21,
+  OAI21, AOI22, OAI22 and XOR2, a BUFx4 and two SDFHx1, all LVT, with a low
+  and a high tie. Gate inputs are tied and outputs open, and gates and ties
+  are ``dont_touch``. The flops are free, on the ungated clock with D tied
+  low, and are stitched into the chains by location with SE on
+  ``scan_en``, so a flop that a later change uses stays scanned.
+- Names are ``spare_c<cc>_<kind>_<n>`` and ``spare_c<cc>_tie_lo`` and
+  ``_tie_hi``.
+- The walker gets three clusters in each rule channel, one in each node
+  channel and a lattice over the rest of its standard-cell area, so that
+  every standard cell lies within about 15 um of a cluster, and never more
+  than 20 um. Its 53% starting utilization is read before the spares.
+- The top's south region gets half as many spares again as release 1.1's
+  netlist difference needs when it is mapped onto the cluster's kinds, and
+  the spine one or two clusters beside each walker row. The channels
+  between walkers get none.
+- Clusters are created after global placement and ahead of the scan
+  stitch, at the places of a generated map, and legalized with the rest
+  before the tree is built.
+- ``SPARES=0`` leaves them out, and ``make signoff`` rebuilds both grade
+  levels that way and compares them with release 1.2's build.
