@@ -650,6 +650,17 @@ sign-off run reports.
      - 0
      - 247,968
      - 147,631 (22,813 in the top)
+   * - s-6
+     - all five
+     - ac4c9f3
+     - make signoff with the release bars from a clean checkout, release 1.3, PASS for the walker, both 1.0 GHz tops, walker_1100 and sukhona_fc_1100 with spares and every own check of both grades, release 1.2 rebuilt byte for byte
+     - walker +49.2, top +146.3, 1.1 top +140.5, walker_1100 +59.7, sukhona_fc_1100 +44.8
+     - 0
+     - walker +12.5, tops +10.0, walker_1100 +14.0, sukhona_fc_1100 +9.9
+     - 0
+     - 0
+     -
+     -
 
 The top's cell counts include its six walker instances. Records:
 
@@ -669,6 +680,6 @@ The top's cell counts include its six walker instances. Records:
   end-to-end run s-1
 - ``closure.rst``: w-grt-5 to w-signoff-6, t-cts-3 to t-signoff-3, the
   flat timing stop of run s-2 and its fix
-- ``release.rst``: release 1.0 (run s-3), release 1.1 (run s-4) and release
-  1.2 (run s-5), with their verdicts and excerpts
+- ``release.rst``: release 1.0 (run s-3), release 1.1 (run s-4), release
+  1.2 (run s-5) and release 1.3 (run s-6), with their verdicts and excerpts
 - ``eco_mask.rst``: the release 1.1 key mask ECO, e-edit-1 to e-signoff-1

@@ -396,3 +396,115 @@ Nothing fails. The weaknesses of the grade without a check of their own
 are listed in the README: the port budgets are held to a measurement that
 no step compares with them, the walker's rule channels are close to full on
 M2, and the top's M8 and M9 straps are at the deck's widest.
+
+Release 1.3
+===========
+
+Release 1.3, the 1.1 GHz grade with spare cells, is commit ac4c9f3. The
+commits after it change only the README, the documents and these records.
+Run s-6 cloned that commit into an empty folder, with an empty ``build/``,
+and ran::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+which rebuilt release 1.0 and the 1.1 ECO with their sign-off and own
+checks, then built both grade levels with their spares, signed them off,
+ran the grade's own checks, and last built both grade levels without spares
+and compared them with release 1.2. It took 101 minutes on 15 cores (10:07
+to 11:48 UTC). Every timing figure rests on the SRAMs' typical-only views
+and is an estimate.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sukhona_fc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS walker_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+All five ``report.json`` files record ``"release": true``, and the pending
+list ``tb/pending`` is empty. Every step of
+both grades passed: the summary is that of s-5 with ``spine-arrival`` in
+both grades and ``release-1.2-rebuild`` at the end of the grade's steps.
+
+::
+
+  1000  spine-arrival      pass
+  1100  spine-arrival      pass
+  1100  targets            pass
+  1100  release-1.2-rebuild pass
+  LEVELS
+  walker           PASS release
+  sukhona_fc       PASS release
+  sukhona_fc_eco   PASS release
+  walker_1100      PASS release
+  sukhona_fc_1100  PASS release
+
+Rebuilt exactly
+---------------
+
+The final DEFs and netlists of the walker, the 1.0 top and the 1.1 top are
+equal byte for byte to those of s-5, and ``scripts/gds_compare.py`` found the
+1.0 top's GDS equal to s-5's (48 layers XORed, none differ). The grade's
+final DEFs and netlists with spares are equal to those of the sign-off runs
+w1300-signoff-2 and t1300-signoff-2, and so are its sign-off figures.
+Release 1.2's layouts were rebuilt without spares and compared, not signed
+off again::
+
+  walker_1100.def: equal
+  walker_1100.v: equal
+  sukhona_fc_1100.def: equal
+  sukhona_fc_1100.v: equal
+  RELEASE CHECKSUMS EQUAL: 4 files
+
+Excerpts of the grade's own checks
+----------------------------------
+
+Spare check in ``make targets``::
+
+  spares: 42 clusters, 756 cells
+  clusters by region: band 14, node_channel_0 1, node_channel_1 1, node_west 11, rule_channel_0 3, rule_channel_1 3, west_strip 9
+  largest distance to a cluster: 17.59 um, limit 20 um, rebuffer3567 at (72.117, 172.125) to cluster 02 at (64.930, 156.075), 20045 standard cells
+  spare check: pass
+  spares: 74 clusters, 1332 cells
+  clusters by region: south 68, spine_row1 2, spine_row2 2, spine_row3 2
+  spare check: pass
+
+Scan chains::
+
+  traced 3627 of 3627 scan flops (84 of 84 spare flops), 0 flip-flops without scan
+  traced 26316 of 26316 scan flops (652 of 652 spare flops), 0 flip-flops without scan
+
+Spine bars, 1.1 GHz grade and then 1.0 GHz grade::
+
+  spine SS bar input_max 504.0 <= 620.0 pass u_walker2/req_data[90]
+  spine SS bar output_max 581.6 <= 655.0 pass u_walker0/resp_valid
+  spine FF bar input_min 21.4 >= 20.0 pass u_walker1/req_valid
+  spine SS bar input_max 539.3 <= 720.0 pass u_walker3/req_data[86]
+  spine SS bar output_max 605.3 <= 720.0 pass u_walker2/resp_valid
+  spine FF bar input_min 23.7 >= 20.0 pass u_walker1/req_valid
+
+Flat timing and drop::
+
+  flat func SS: setup WNS 44.0 ps, TNS 0.0 ps, hold WNS 30.2 ps, TNS 0.0 ps
+  flat func FF: setup WNS 234.3 ps, TNS 0.0 ps, hold WNS 9.9 ps, TNS 0.0 ps
+  VDD: walker 0.419% (2.64 mV at _15370_) + top 1.280% (8.07 mV at u_walker1) = 1.699%, limit 2%: pass
+  VSS: walker 0.372% (2.34 mV at remap5935) + top 1.303% (8.21 mV at u_walker0) = 1.675%, limit 2%: pass
+
+Vt share::
+
+  walker: 1680 SLVT of 20803 cells, 8.1% (limit 32%); LVT 19093, RVT 30
+  sukhona_fc: 276 SLVT of 22813 cells, 1.2% (limit 32%); LVT 22533, RVT 4
+  block (6 x walker + 1 x sukhona_fc): 10356 SLVT of 147631 cells, 7.0% (limit 32%); LVT 137091, RVT 184
+
+What stays open
+---------------
+
+Nothing fails. The weaknesses of the spares without a check of their own
+are listed in the README: the walker's reach at the rule channels' closed
+ends, a top cluster moved in legalization, the setup that the south
+clusters cost, and a base on which no metal-only change has been tried.
+

@@ -9,8 +9,9 @@ them in the stitch hook, after global placement and ahead of the chains,
 so that the spare flops are stitched by location like any flop. The figures
 below compare release 1.2 (run s-5) with the grade with spares (walker run
 w1300-signoff-2, top run t1300-signoff-2, built from the flow of commit ec8fa2e, and the own
-checks on their layouts). All timing rests on typical-only SRAM views and
-is an estimate.
+checks on their layouts). Release run s-6 at commit ac4c9f3 rebuilt these
+layouts byte for byte and gave the same figures. All timing rests on
+typical-only SRAM views and is an estimate.
 
 .. image:: ../doc/images/walker_1100.png
    :width: 420
