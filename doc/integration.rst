@@ -1232,8 +1232,8 @@ Figures of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the sign-off runs w1300-signoff-2 and t1300-signoff-2
-and the own checks on their layouts, beside those of release 1.2
-(``runs/spares_1100.rst`` gives more).
+and the own checks on their layouts, which release run s-6 repeated exactly,
+beside those of release 1.2 (``runs/spares_1100.rst`` gives more).
 
 .. list-table::
    :header-rows: 1
