@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import re
 import shlex
+import struct
 import sys
 from pathlib import Path
 
@@ -29,12 +30,49 @@ def pairs(items):
 
 # The files are hashed byte for byte. Neither the DEF nor the netlist holds a
 # date or a path, and the same release built in two folders gave equal bytes,
-# so nothing is normalised.
+# so nothing is normalised in them.
 def digest(path):
+    if str(path).endswith(".gds"):
+        return gds_digest(path)
     hasher = hashlib.sha256()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             hasher.update(block)
+    return hasher.hexdigest()
+
+
+# A GDS stream holds the time it was written in its library and structure
+# headers (BGNLIB, BGNSTR), so two writes of the same layout differ there
+# alone. Those two records' dates are hashed as zeros; every other byte,
+# record by record, is hashed as written. A truncated record or bytes after
+# the end of the library fail.
+GDS_DATED = (0x0102, 0x0502)
+GDS_ENDLIB = 0x0400
+
+
+def gds_digest(path):
+    data = Path(path).read_bytes()
+    hasher = hashlib.sha256()
+    position = 0
+    ended = False
+    while position < len(data):
+        if ended:
+            if data[position:].strip(b"\0"):
+                raise OSError(0, f"bytes after ENDLIB at offset {position}")
+            break
+        if position + 4 > len(data):
+            raise OSError(0, f"truncated record header at offset {position}")
+        length, kind = struct.unpack(">HH", data[position:position + 4])
+        if length < 4 or position + length > len(data):
+            raise OSError(0, f"record of length {length} at offset {position} runs past the end")
+        record = data[position:position + length]
+        if kind in GDS_DATED:
+            record = record[:4] + bytes(length - 4)
+        hasher.update(record)
+        ended = kind == GDS_ENDLIB
+        position += length
+    if not ended:
+        raise OSError(0, "no ENDLIB record")
     return hasher.hexdigest()
 
 
