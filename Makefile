@@ -9,6 +9,7 @@ include flow/own_checks.mk
 include flow/spares.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/mask_read/mask_read.mk
 include flow/triage.mk
 include murphi/model.mk
 
@@ -17,7 +18,8 @@ SIGNOFF ?= signoff
 
 # TEST CASES
 # The committed cases are regenerated into build/ and must be identical. The
-# ECO patterns and the release 1.2 checksums have generators of their own.
+# ECO patterns, the mask read patterns and the release checksums have
+# generators of their own.
 .PHONY: cases check-cases
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -26,7 +28,8 @@ check-cases:
 	rm -rf build/cases
 	mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py build/cases
-	diff -r -x eco_patterns.json -x release_1_2.sha256 tests/cases build/cases
+	diff -r -x eco_patterns.json -x mask_read_patterns.json -x release_1_2.sha256 -x release_1_3.sha256 \
+		tests/cases build/cases
 
 # FUNCTION
 .PHONY: bench-walker bench-top
