@@ -15,7 +15,11 @@ spare_demand = python3 scripts/spare_demand.py --patch build/eco/patch/patch.jso
 spare_check = python3 scripts/spare_check.py --level $(1) --def $(2) --cluster flow/spare_cluster.csv
 
 write_spare_doc = python3 scripts/spare_map.py --walker-map $(WALKER_SPARE_MAP) --walker-def $(WALKER_BUILD)/final.def \
-	--top-map $(TOP_SPARE_MAP) --top-def $(TOP_BUILD)/final.def --out $(1)
+	--top-map $(TOP_SPARE_MAP) --top-def $(TOP_BUILD)/final.def --used $(SPARE_USED) --out $(1)
+
+# The spares that release 1.4 uses, from its mapping, which make signoff
+# derives before the grade's targets.
+SPARE_USED ?= build/mask_read/patch/patch.json
 
 .PHONY: spare-demand spare-maps spare-doc walker-spares spare-check
 
@@ -59,7 +63,7 @@ spare-check: $(WALKER_BUILD)/floorplan.def $(TOP_BUILD)/floorplan.def
 	diff doc/spare_map.rst $(SPARE_MAP_CHECK)/spare_map.rst
 	$(call spare_check,walker,$(WALKER_SIGNOFF)/layout/final.def) --lef $(SPARE_LEFS) $(MACRO_LEFS) \
 		--map $(WALKER_SPARE_MAP) --max-distance 20
-	$(call spare_check,top,$(TOP_SIGNOFF)/layout/final.def) --lef $(SPARE_LEFS) $(WALKER_LEF) \
+	$(call spare_check,top,$(TOP_SIGNOFF)/layout/final.def) --lef $(SPARE_LEFS) $(WALKER_LEF) --used $(SPARE_USED) \
 		--map $(TOP_SPARE_MAP)
 
 # RELEASE 1.2 REBUILD

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import math
 import os
 import re
 import sys
+from pathlib import Path
 from collections import Counter, defaultdict
 
 HALO = 2.0
@@ -452,6 +454,31 @@ def check(args):
         failures.append(f"largest distance {farthest[0]:.2f} um over {args.max_distance:g} um, "
                         f"{farthest[1]} to cluster {farthest[3]:02d}")
 
+    # USED SPARES
+    # A metal-only change names the spares that it wired in. Each must stand
+    # in the layout as a spare of the kind that the change asked for, and
+    # no spare may serve twice.
+    used = []
+    if args.used:
+        try:
+            gates = json.loads(Path(args.used).read_text())["gates"]
+        except (OSError, ValueError, KeyError) as error:
+            raise CannotRun(f"cannot read the used spares from {args.used}: {error}")
+        names = {name: (cluster, kind) for cluster, cells in clusters.items()
+                 for (kind, _), (name, _, _) in cells.items()}
+        problems = []
+        for gate in gates:
+            if gate["spare"] not in names:
+                problems.append(f"{gate['spare']} is not a spare of the layout")
+            elif names[gate["spare"]][1] != gate["kind"]:
+                problems.append(f"{gate['spare']} is no {gate['kind']}")
+            used.append(gate["spare"])
+        twice = sorted(name for name, count in Counter(used).items() if count > 1)
+        problems += [f"{name} is used twice" for name in twice]
+        if not used:
+            raise CannotRun(f"{args.used} names no used spare")
+        report(failures, "used spare", problems)
+
     # SUMMARY
     die = [value / scale for value in layout["die"]]
     spares = sum(len(cells) for cells in clusters.values())
@@ -470,6 +497,10 @@ def check(args):
         offset, cluster = max(offsets)
         print(f"largest offset from the planned place: {offset:.2f} um (cluster {cluster:02d})")
     print(f"largest spread of a cluster: {spread[0]:.2f} um (cluster {spread[1]:02d})")
+    if used:
+        by_used = Counter(parse_spare(name, kinds)[1] for name in used if parse_spare(name, kinds))
+        print(f"used spares: {len(used)} of {spares} cells, in {len({name.split('_')[1] for name in used})} "
+              f"clusters: " + ", ".join(f"{kind} {by_used[kind]}" for kind in kinds if by_used[kind]))
     x, y = farthest[2]
     bar = f", limit {args.max_distance:g} um" if args.max_distance is not None else ", no limit"
     print(f"largest distance to a cluster: {farthest[0]:.2f} um{bar}, {farthest[1]} at ({x:.3f}, {y:.3f}) "
@@ -491,6 +522,7 @@ def main():
     parser.add_argument("--cluster", required=True)
     parser.add_argument("--map", required=True)
     parser.add_argument("--max-distance", type=float)
+    parser.add_argument("--used", help="the change's mapping, whose gates name the spares that it uses")
     args = parser.parse_args()
     try:
         return check(args)

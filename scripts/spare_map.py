@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import re
 import sys
 
@@ -63,6 +64,7 @@ def main():
     parser.add_argument("--walker-def", required=True)
     parser.add_argument("--top-map", required=True)
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--used", help="a metal-only change's mapping, whose spares are listed")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -81,6 +83,23 @@ def main():
         if not plan:
             fail(f"{map_path} holds no cluster")
         lines += table(title, plan, placed_centres(def_path))
+    if args.used:
+        try:
+            gates = json.load(open(args.used))["gates"]
+        except (OSError, ValueError, KeyError) as error:
+            fail(f"cannot read the used spares from {args.used}: {error}")
+        if not gates:
+            fail(f"{args.used} names no spare")
+        lines += ["Spares used by release 1.4", "~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
+                  "The key mask read of release 1.4 wires these spares of the top into the",
+                  "function. The distance is the farthest of the other pins of the spare's",
+                  "nets, in Manhattan measure.", "",
+                  ".. list-table::", "   :header-rows: 1", "",
+                  "   * - Spare", "     - Kind", "     - Output net", "     - Distance (um)"]
+        for gate in sorted(gates, key=lambda item: item["spare"]):
+            lines += [f"   * - ``{gate['spare']}``", f"     - {gate['kind']}", f"     - ``{gate['output']}``",
+                      f"     - {gate['distance_um']:.1f}"]
+        lines.append("")
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
 
