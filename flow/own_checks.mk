@@ -93,9 +93,11 @@ SIGNOFF_STEPS_1000 := walker-final top-final eco-final walker-signoff top-signof
 	walker-scan-shift top-scan-shift top-four-state flat-timing spine-arrival ir-total targets macro-map-check \
 	level-views views-compare eco-scan-shift eco-four-state eco-flat-timing eco-ir-total eco-targets eco-views \
 	eco-views-compare
-SIGNOFF_STEPS_1100 := walker-final top-final walker-signoff top-signoff walker-scan-shift top-scan-shift \
-	top-four-state flat-timing spine-arrival ir-total targets macro-map-check level-views views-compare \
-	release-1.2-rebuild
+SIGNOFF_STEPS_1100 := walker-final top-final release-1.3-rebuild walker-signoff top-signoff mask-read-final \
+	walker-scan-shift top-scan-shift top-four-state flat-timing spine-arrival ir-total targets macro-map-check \
+	level-views views-compare release-1.2-rebuild mask-read-wiring mask-read-masks mask-read-signoff \
+	mask-read-scan-shift mask-read-four-state mask-read-flat-timing mask-read-spine-arrival mask-read-ir-total \
+	mask-read-targets mask-read-views mask-read-views-compare
 GRADE_NAME := $(or $(GRADE),1000)
 
 .PHONY: grade-signoff signoff-1000 signoff-1100
@@ -123,7 +125,7 @@ signoff-1100:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grade-signoff GRADE=1100
 
 # Both grades, then every level's verdict from its report.
-SIGNOFF_LEVELS := walker sukhona_fc sukhona_fc_eco walker_1100 sukhona_fc_1100
+SIGNOFF_LEVELS := walker sukhona_fc sukhona_fc_eco walker_1100 sukhona_fc_1100 sukhona_fc_1100_eco
 
 signoff:
 	@status=0; \

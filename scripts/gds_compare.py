@@ -8,7 +8,7 @@ SHOWN = 10
 
 
 def fail(text):
-    print(f"gds_compare.py: {text}", file=sys.stderr)
+    print(f"{Path(sys.argv[0]).name}: {text}", file=sys.stderr)
     sys.exit(2)
 
 
@@ -76,17 +76,35 @@ def listing(kind, where, first, second):
     return lines
 
 
-def compare_structure(first, second):
+def subtree(layout, name):
+    cell = layout.cell(name)
+    if cell is None:
+        return None
+    return {layout.cell(index).name for index in cell.called_cells()} | {name}
+
+
+# With a root, only that cell and the cells below it are compared, in each
+# layout under its own top. With distinct, a shape or instance that stands
+# twice in one place counts once, as it does on the mask.
+def compare_structure(first, second, root=None, distinct=False):
     lines = []
     if first.dbu != second.dbu:
         lines.append(f"  database unit {first.dbu} against {second.dbu}")
-    first_top = first.top_cells()[0].name
-    second_top = second.top_cells()[0].name
-    if first_top != second_top:
-        lines.append(f"  top cell {first_top} against {second_top}")
-
     first_cells = {cell.name: cell for cell in first.each_cell()}
     second_cells = {cell.name: cell for cell in second.each_cell()}
+    if root is None:
+        first_top = first.top_cells()[0].name
+        second_top = second.top_cells()[0].name
+        if first_top != second_top:
+            lines.append(f"  top cell {first_top} against {second_top}")
+    else:
+        first_names = subtree(first, root)
+        second_names = subtree(second, root)
+        for names, which in ((first_names, "first"), (second_names, "second")):
+            if names is None:
+                lines.append(f"  cell {root} is missing in the {which}")
+        first_cells = {name: first_cells[name] for name in first_names or ()}
+        second_cells = {name: second_cells[name] for name in second_names or ()}
     for name in sorted(first_cells.keys() - second_cells.keys()):
         lines.append(f"  cell {name} only in the first")
     for name in sorted(second_cells.keys() - first_cells.keys()):
@@ -97,6 +115,9 @@ def compare_structure(first, second):
     for name in sorted(first_cells.keys() & second_cells.keys()):
         first_shapes = shapes_by_layer(first, first_cells[name])
         second_shapes = shapes_by_layer(second, second_cells[name])
+        if distinct:
+            first_shapes = {layer: Counter(set(texts)) for layer, texts in first_shapes.items()}
+            second_shapes = {layer: Counter(set(texts)) for layer, texts in second_shapes.items()}
         for layer in sorted(first_shapes.keys() | second_shapes.keys()):
             first_layer = first_shapes.get(layer, Counter())
             second_layer = second_shapes.get(layer, Counter())
@@ -105,6 +126,9 @@ def compare_structure(first, second):
                 lines += listing("shape", f"{name} {layer}", first_layer, second_layer)
         first_instances = instances(first_cells[name])
         second_instances = instances(second_cells[name])
+        if distinct:
+            first_instances = Counter(set(first_instances))
+            second_instances = Counter(set(second_instances))
         instance_count += first_instances.total()
         if first_instances != second_instances:
             lines += listing("instance", name, first_instances, second_instances)
@@ -116,27 +140,46 @@ def compare_structure(first, second):
 # Every layer is merged over the whole hierarchy under the top cell and the
 # two are XORed, hierarchically, so that a change inside a child cell shows
 # wherever it is placed.
-def compare_geometry(first, second, threads):
+def layer_key(info):
+    return (info.layer, info.datatype)
+
+
+def layer_keys(layout):
+    return {layer_key(layout.get_info(index)): index for index in layout.layer_indexes()}
+
+
+def layer_differences(first, second, threads, layers=None):
     store = kdb.DeepShapeStore()
     store.threads = threads
     first_top = first.top_cells()[0]
     second_top = second.top_cells()[0]
-    first_layers = {layer_name(first.get_info(index)): index for index in first.layer_indexes()}
-    second_layers = {layer_name(second.get_info(index)): index for index in second.layer_indexes()}
+    first_layers = layer_keys(first)
+    second_layers = layer_keys(second)
     empty = kdb.Region()
 
-    lines = []
-    for layer in sorted(first_layers.keys() | second_layers.keys(), key=lambda text: tuple(map(int, text.split("/")))):
+    differences = []
+    for layer in sorted(layers if layers is not None else first_layers.keys() | second_layers.keys()):
         first_region = kdb.Region(first_top.begin_shapes_rec(first_layers[layer]), store) if layer in first_layers else empty
         second_region = kdb.Region(second_top.begin_shapes_rec(second_layers[layer]), store) if layer in second_layers else empty
         difference = first_region ^ second_region
         if not difference.is_empty():
             flat = difference.flatten()
             box = flat.bbox()
-            lines.append(f"  layer {layer}: XOR leaves {flat.count()} polygons, {flat.area() * first.dbu ** 2:.6f} um2, "
-                         f"within ({box.left * first.dbu:.4f}, {box.bottom * first.dbu:.4f}; "
-                         f"{box.right * first.dbu:.4f}, {box.top * first.dbu:.4f})")
-    return lines, len(first_layers.keys() | second_layers.keys())
+            dbu = first.dbu
+            differences.append((layer, flat.count(), flat.area() * dbu ** 2,
+                                (box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu)))
+    return differences, len(first_layers.keys() | second_layers.keys())
+
+
+def difference_text(count, area, box):
+    return (f"XOR leaves {count} polygons, {area:.6f} um2, "
+            f"within ({box[0]:.4f}, {box[1]:.4f}; {box[2]:.4f}, {box[3]:.4f})")
+
+
+def compare_geometry(first, second, threads):
+    differences, layers = layer_differences(first, second, threads)
+    lines = [f"  layer {layer[0]}/{layer[1]}: {difference_text(*summary)}" for layer, *summary in differences]
+    return lines, layers
 
 
 def main():

@@ -218,3 +218,20 @@ mask-read-views: $(MASK_READ_BUILD)/final.def
 mask-read-views-compare:
 	$(MAKE) --no-print-directory views-compare GRADE=1100 VIEWS=$(MASK_READ_VIEWS) \
 		VIEWS_TOP_DB=$(MASK_READ_RESULTS)/6_final.odb TOP_SIGNOFF=$(MASK_READ_SIGNOFF)
+
+# UNCHANGED WIRING AND CHANGED MASKS
+# Every net outside the change's list keeps its wiring, pins and cells as in
+# release 1.3's DEF. The GDS layers that differ from release 1.3's are the
+# masks to make again, and only M2 to M7 and V1 to V6 may differ. The walker
+# inside the top must equal release 1.3's walker and its own GDS.
+MASK_READ_LAYERS := M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+PYTHON_EXE ?= python3
+
+mask-read-wiring: $(MASK_READ_BUILD)/final.def
+	python3 scripts/wiring_compare.py $(MASK_READ_BASE)/final.def $(MASK_READ_BUILD)/final.def \
+		--nets $(MASK_READ_PATCH)/nets.txt
+
+mask-read-masks: $(MASK_READ_BUILD)/final.def
+	$(PYTHON_EXE) scripts/mask_changes.py $(MASK_READ_BASE)/final.gds $(MASK_READ_BUILD)/final.gds \
+		--allow $(MASK_READ_LAYERS) --same-cell walker --cell-source walker=$(MASK_READ_BASE_WALKER)/final.gds \
+		--threads $(THREADS)
