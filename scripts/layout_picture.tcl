@@ -27,7 +27,11 @@ proc draw_marked {pattern grouping label_size options} {
   set marked 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match $pattern $name]} continue
+    set match 0
+    foreach item $pattern {
+      if {[string match $item $name]} { set match 1 }
+    }
+    if {!$match} continue
     gui::highlight_inst $name 4
     incr marked
     if {$grouping eq ""} continue

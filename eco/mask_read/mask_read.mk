@@ -66,7 +66,8 @@ MASK_READ_PATCH := $(MASK_READ_BUILD)/patch
 MASK_READ_TIMING := $(SIGNOFF_RUNS)/sukhona_fc_1100/timing/func
 MASK_READ_LIBS := $(SLOW_CELL_LIBS) $(MASK_READ_WALKER_VIEWS)/walker_slow.lib
 
-.PHONY: mask-read-patch mask-read-route mask-read-final mask-read-signoff mask-read-wiring mask-read-masks
+.PHONY: mask-read-patch mask-read-route mask-read-final mask-read-signoff mask-read-wiring mask-read-masks \
+	mask-read-picture release-1.3-rebuild
 
 mask-read-patch: $(MASK_READ_PATCH)/edits.tcl
 
@@ -235,3 +236,13 @@ mask-read-masks: $(MASK_READ_BUILD)/final.def
 	$(PYTHON_EXE) scripts/mask_changes.py $(MASK_READ_BASE)/final.gds $(MASK_READ_BUILD)/final.gds \
 		--allow $(MASK_READ_LAYERS) --same-cell walker --cell-source walker=$(MASK_READ_BASE_WALKER)/final.gds \
 		--threads $(THREADS)
+
+# PICTURE
+# The south region with the spares that the change uses, labelled by
+# cluster.
+mask-read-picture: $(MASK_READ_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(MASK_READ_LEFS)" DEF=$(MASK_READ_BUILD)/final.def \
+		HIGHLIGHT="$$(python3 -c "import json, sys; print(' '.join(gate['spare'] for gate in \
+			json.load(open(sys.argv[1]))['gates']))" $(MASK_READ_PATCH)/patch.json)" \
+		LABELS='^spare_c([0-9]+)_' HIDE='Shape Types/Routing/*' AREA='200 0 246 40' \
+		IMAGE=doc/images/sukhona_fc_1100_eco_south.png RESOLUTION=0.04 openroad -no_init -exit scripts/layout_picture.tcl

@@ -667,6 +667,14 @@ def main():
         lines = edits(view, change)
         with open(args.assignments) as handle:
             assignments = json.load(handle)
+        # NETLIST DIFFERENCE
+        # The endpoints at which the base and the reference differ, before
+        # any edit, are the change's own.
+        stimulus = base.Stimulus(args.seed, args.patterns, {"scan_en": 0}, assignments=assignments)
+        difference, _ = check_once(old, old, reference, cells, stimulus)
+        difference = sorted(problem.split(" ")[1] for problem in difference if problem.endswith(" differs"))
+        if not difference:
+            fail("the base already equals the reference at every endpoint")
         problems = check(old, cells, reference, lines, change, args.seed, args.patterns, assignments, points)
         if problems:
             for problem in problems[:20]:
@@ -689,9 +697,16 @@ def main():
         "kinds": kinds, "nets": nets, "budgets": budgets,
         "tag_net": points["tag"], "tag_positive": points["tag_positive"],
         "hold_gates_left": sorted(points[f"hold_{entry}_{bit}"] for entry in range(ENTRIES) for bit in (6, 7)),
-        "reference_registers_renamed": renamed, "patterns": args.patterns, "seed": args.seed,
+        "difference": difference, "reference_registers_renamed": renamed,
+        "patterns": args.patterns, "seed": args.seed,
     }
     Path(args.report).write_text(json.dumps(report, indent=1) + "\n")
+    groups = {}
+    for endpoint in difference:
+        group = re.sub(r"\[\d+\]\$.*$", "", endpoint)
+        groups[group] = groups.get(group, 0) + 1
+    print(f"spare_patch.py: the reference differs from the base at {len(difference)} endpoints: "
+          + ", ".join(f"{group} {count}" for group, count in sorted(groups.items())))
     worst = min(row["setup_left_ps"] for row in budgets)
     print(f"spare_patch.py: {len(change.gates)} spare gates ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))}), "
           f"{len(nets)} nets change, farthest spare {max(gate['distance_um'] for gate in change.gates):.1f} um")
