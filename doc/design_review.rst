@@ -395,3 +395,84 @@ changed for each row below.
        ``spare_c07_nand2_1``, and a spare name of any other form fails the
        check.
      - ``make targets`` (the spare check counts by kind from the names)
+
+Release 1.4 change
+------------------
+
+Release 1.4 adds the key mask read to the 1.1 GHz top as a metal-only
+change on release 1.3's masks, made from its spare cells. The plan's
+section was reviewed from the requirements and the whole plan, with the
+interface, the release 1.3 hand-off and spare record, the decoder, merge and
+queue RTL and the release 1.1 patch. The ordinary cases (a read after a mask
+write, with the queue full, two back to back behind a low ``tx_ready``, a
+reset with a response queued, between the two flits of a write, behind a
+waiting key) were worked through and found to work as planned. The plan was
+changed for each row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A register that holds the head for the read puts a spare gate on
+       ``head_pop``, which enables the rx register and drives the key, read
+       and write issues into the dispatch register, the top's worst
+       internal class with spares (+49.3 ps at SS). A spare AND2 there is
+       37 to 52 ps before derate and wire, and release 1.1's edit of the
+       same cone needed 13 added buffers and 3 resized cells, which a
+       metal-only change cannot have.
+     - serious
+     - No register and no hold. Opcode 6 keeps the bad opcode's path, and
+       the decoder encodes the mask in the response entry with status bit
+       3 as its marker. The merge unpacks it. Only the push data and tx
+       word bits 39:32 and 5:0 change, and each insertion point is budgeted
+       from release 1.3's sign-off timing before the edit.
+     - the insertion budgets and the timing by class before and after in
+       the change's record (``runs/mask_read_1400.rst``), the change's
+       sign-off at SS and FF, ``mask-read-flat-timing``
+   * - K2
+     - Incremental routing on the routed top moves neighbouring nets and
+       clock trunks whatever their wire type. The south clusters' middle
+       column stands over the clock trunk at x = 222.7 um, the frozen
+       clock-tree key compares cells, places and sinks only, and a moved
+       trunk would pass unseen against a spine FF bar with 1.4 ps to spare.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF with
+       every other net, clock nets included, held as special wiring, and
+       spliced into the edited DEF. An own check compares every other net's
+       wiring, pins and cells with release 1.3's DEF. The rerouted-net goal
+       is the change's own list, and the frozen layers add M1, V7 to V9, M8
+       and M9.
+     - ``mask-read-wiring`` (seen failing on a moved segment, a changed
+       clock via and a moved cell), the frozen check and its
+       ``nets_rerouted`` goal, ``mask-read-spine-arrival``,
+       ``mask-read-flat-timing``
+   * - K3
+     - The queue's head data is its storage at the read pointer whatever
+       the count, and the storage has no reset. After four responses the
+       empty queue's head can still show a mask read, so a select without
+       ``response_valid`` would put a stale mask on a walker read's data.
+     - minor
+     - The merge's select is ``response_valid`` and the marker bit.
+     - the bench case of four configuration responses, then a walker read
+       whose data bits 5:0 differ from the mask
+   * - K4
+     - Without hand-off views of the changed top an integrator would get
+       release 1.3's netlist, SPEF and Liberty beside release 1.4's GDS, and
+       chip-level LVS would fail on the rewired spares.
+     - minor
+     - The changed top's views are built from its final database in a
+       folder of their own.
+     - ``mask-read-views`` and ``mask-read-views-compare``, listed in the
+       integration notes
+   * - K5
+     - The grade's bench already has the twelve runs that sign-off allows,
+       so a new run for the mask read would make the bench fail to load.
+     - note
+     - The mask read cases go into the existing runs.
+     - the change's bench under ``signoff/sukhona_fc_1100_eco.toml``

@@ -1186,10 +1186,12 @@ Metal-only changes
 A change on this base keeps every cell where it is and changes only the
 routing layers and their vias:
 
-- Layers that may change are V1 to V6 and M2 to M6 in the walker, V1 to
-  V7 and M2 to M7 in the top. The cells' own layers, M1 and everything below
-  it, stay, as do the supply grid, the walker's pins on M4 and the top's
-  pins on M5.
+- Layers that may change are V1 to V5 and M2 to M6 in the walker, V1 to
+  V6 and M2 to M7 in the top. Signals stop at M6 in the walker and at M7 in
+  the top, so V6 in the walker and V7 in the top carry only the supply
+  grid and stay with it. The cells' own layers, M1 and everything below it,
+  stay, as do the supply grid, the walker's pins on M4 and the top's pins
+  on M5.
 - Only spare cells are used, by name from the spare map. A used gate is
   taken off its tie net on the inputs that the change needs, and its output
   is connected to the new load. Inputs that the change does not need stay
@@ -1203,13 +1205,15 @@ routing layers and their vias:
 - Hold and slew on the new nets can be repaired with the cluster's BUFx4
   and inverters only. Repair that sizes or adds cells is not a metal-only
   change.
-- The edited database is routed incrementally: the changed nets' wires are
-  destroyed, the global route is started and ended incrementally around
-  them, and the detailed router completes them. The clock tree, ports and
-  every other net keep their wires.
-- The change is signed off like release 1.1, with the grade's limits and a
-  ``[frozen]`` table that keeps ports, pins, pin order, outline, placement
-  and the clock tree, with no cell added or removed.
+- The changed nets are routed in a scratch session from the DEF, in which
+  every other net, clock nets included, is held as special wiring, and
+  their wiring is spliced into the edited DEF. Incremental routing on the
+  routed database moves neighbouring nets and clock trunks, whatever their
+  wire type. Release 1.4 does this with ``eco/mask_read/held_nets.py``.
+- The change is signed off with the grade's limits and a ``[frozen]``
+  table that keeps ports, pins, pin order, outline, placement, base layers
+  and the clock tree, with no cell added, removed, resized or moved, and
+  every other net's wiring is compared with the base's DEF.
 
 Clock, scan and power with spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
