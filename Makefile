@@ -49,8 +49,10 @@ bench-1100: build/eco/copy/.patched
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 # The top's checks take the walker's views from its placed database, so that
-# CI stops at placement at both levels.
-ci: check-cases proofs bench-top bench-eco bench-walker bench-1100 walker-ci walker-early
+# CI stops at placement at both levels. Release 1.4's bench, with coverage
+# and mutants, stands in for release 1.1's, which it patches further and
+# which the full sign-off of the 1.1 top in make signoff runs.
+ci: check-cases proofs bench-top bench-mask-read bench-walker bench-1100 walker-ci walker-early
 	$(MAKE) --no-print-directory top-check top-early WALKER_DB=$(WALKER_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory ci-1100
 

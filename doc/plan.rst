@@ -513,3 +513,37 @@ stays exactly as it is.
   before the tree is built.
 - ``SPARES=0`` leaves them out, and ``make signoff`` rebuilds both grade
   levels that way and compares them with release 1.2's build.
+
+Release 1.4: key mask read, a metal-only change
+-----------------------------------------------
+
+Software that takes a walker out of key service with the mask write cannot
+read the mask back, and a driver that restarts must learn which walkers are
+in service without writing it. Release 1.4 adds a key mask read (opcode 6)
+to the 1.1 GHz top as a change in the metal layers alone on release 1.3's
+masks, made from its spare cells. The walker of release 1.3 and the 1.0 GHz
+grade do not change.
+
+- The read takes the bad opcode's path at the head, so its handshake, its
+  wait on a full response queue and the pointer stay as they are. Only the
+  16-bit response entry differs: status bit 3 marks it, and the mask rides
+  in the other status and opcode bits. The merge, on ``response_valid`` and
+  the marker, sends status 0, opcode 6 and the mask on data bits 5:0. No
+  register is added.
+- The RTL change is a second patch in ``eco/mask_read/``, applied after
+  release 1.1's to a copy of its own and synthesized with the grade's
+  settings as the change's reference.
+- A script maps the change onto free spares, nearest to their nets' other
+  pins, and checks the edited netlist against the reference at every
+  endpoint. Each insertion point is budgeted against release 1.3's
+  sign-off slack at SS with the 5% derate before the edit.
+- The edits go into release 1.3's final DEF. The changed nets are routed in
+  a scratch session in which every other net, clock nets included, is held
+  as special wiring, and their wiring is spliced back. Own checks compare
+  every other net's wiring with release 1.3's and list the GDS layers that
+  differ, which must lie within M2 to M7 and V1 to V6.
+- ``make signoff`` first compares the rebuilt release 1.3 with its own
+  build (run s-6) by committed checksums, then runs the change and signs
+  off ``sukhona_fc_1100_eco`` beside the other five levels, with the own
+  checks of the grade's top on the changed layout and the changed top's
+  hand-off views in a folder of their own.
