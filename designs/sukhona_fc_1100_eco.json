@@ -58,7 +58,7 @@
       "+test=random +seed=2",
       "+test=compare",
       "+test=rule_port",
-      "+test=protocol,mask"
+      "+test=protocol,mask,mask_read"
     ]
   },
   "spec": "doc/interface.rst",

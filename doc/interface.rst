@@ -155,7 +155,10 @@ A flit with tag ``16'hFFFF`` is a configuration flit.
    * - 5
      - walker mask write (release 1.1)
      - one
-   * - 0, 6 to 15
+   * - 6
+     - key mask read (release 1.4, 1.1 GHz top only)
+     - one
+   * - 0, 7 to 15
      - bad opcode, nothing is done
      - one
 
@@ -182,8 +185,8 @@ returns status 3 and writes nothing:
   becomes pending.
 
 A status 3 response carries the opcode of the flit whose sequence number it
-carries. A key, a read, a walker mask write or a bad opcode between the two
-flits of a write leaves the pending low flit pending.
+carries. A key, a read, a walker mask write, a key mask read or a bad opcode
+between the two flits of a write leaves the pending low flit pending.
 
 A read carries no data. It names one walker and returns 32 bits of that
 walker's copy of one node or rule: bits ``32*word+31`` to ``32*word`` of the
@@ -215,6 +218,30 @@ and opcode 5:
 
 How keys are dispatched under the mask is given in section Dispatch and
 order.
+
+Key mask read
+~~~~~~~~~~~~~
+
+The key mask read returns the key mask, so that software can learn which
+walkers take keys without writing the mask, for example a driver that
+restarts or a check after a reset. It is the change of release 1.4 and
+exists only on the top of the 1.1 GHz grade (``sukhona_fc_1100``). The
+1.0 GHz grade and releases 1.0 to 1.3 of the 1.1 GHz grade answer opcode 6
+with status 1 (bad opcode) and change nothing.
+
+The command is one flit. Half, ``swap``, ``retired``, the walker, word and
+address fields and the data are ignored. The read is handled exactly as a
+bad opcode is. It is taken in order at the head of the input and waits
+there while the decoder's response queue is full. It takes no context,
+leaves the round-robin pointer where it stands and leaves a pending low
+flit pending. It returns one response with its sequence number, status 0,
+opcode 6 and the key mask in data bits 5:0, as the table Key mask read
+response in section Output word gives.
+
+The mask returned is the one in force when the read is taken at the head.
+A mask write taken before the read is seen, even while its own response
+still waits in the queue, and one taken after it is not. After reset the
+read returns ``6'h3F``.
 
 ``swap`` and ``retired`` on a write
 -----------------------------------
@@ -385,7 +412,26 @@ Output word
    * - 35:32
      - opcode of the command
    * - 31:0
-     - read data, zero unless status 0 on a read
+     - read data on a read with status 0, the key mask on a key mask read
+       (next table), zero otherwise
+
+.. list-table:: Key mask read response (release 1.4, 1.1 GHz top)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - ``16'hFFFF``
+   * - 47:40
+     - sequence number of the read
+   * - 39:36
+     - status, 0
+   * - 35:32
+     - opcode, 6
+   * - 31:6
+     - zero
+   * - 5:0
+     - key mask in force when the read was taken, bit ``w`` for walker ``w``
 
 .. list-table:: Status
    :header-rows: 1
@@ -409,8 +455,8 @@ over the walkers that the key mask enables. A key goes to the first walker
 at or after the pointer, counting up and from walker 5 round to walker 0,
 that is enabled and has a free context, and the pointer then moves to the
 walker after the one chosen. After reset the pointer stands at walker 0.
-Reads and mask writes do not move the pointer, and it may stand on a
-masked walker.
+Reads, mask writes and mask reads do not move the pointer, and it may
+stand on a masked walker.
 
 Each walker has ``CONTEXTS`` (12) contexts. A key or a read takes one; it is
 given back when the result or read response leaves the result queue for the
@@ -430,7 +476,8 @@ within a walker, which need not be the order of dispatch. The order of a
 lookup result and a configuration response is free, except as stated below.
 
 Where requests meet (every row that names a mask write is the change of
-release 1.1):
+release 1.1, and every row that names a mask read is the change of
+release 1.4 on the 1.1 GHz top):
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +532,28 @@ release 1.1):
    * - mask write, then a reset
      - all six walkers are enabled again, and a mask write's response that
        has not left is dropped, as section Reset gives
+   * - mask write, then a mask read
+     - the read returns the new mask, also while the write's response still
+       waits in the response queue
+   * - mask read, then a mask write
+     - the read returns the old mask
+   * - mask write of zero, then a mask read
+     - the read returns the mask in force before the write
+   * - mask read, then a key
+     - the key is dispatched as if the read were not there, since the read
+       takes no context and moves no pointer. The read's response leaves
+       before the key's result, as a write's does.
+   * - mask read while every context is taken
+     - the read is taken and answered, since it needs no context
+   * - mask read between the two flits of a write
+     - the low flit stays pending and the read answers with its own
+       sequence number. The write completes with its high flit as before.
+   * - mask read with the response queue full
+     - the read waits at the head until a response leaves, and nothing
+       behind it is handled before it
+   * - mask read, then a reset
+     - a read's response that has not left is dropped, as section Reset
+       gives
 
 A write's response is queued when the write is broadcast to the walkers.
 Every walker has then finished the write before any key taken after it
