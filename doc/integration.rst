@@ -1263,3 +1263,89 @@ beside those of release 1.2 (``runs/spares_1100.rst`` gives more).
    * - largest distance from a walker cell to a cluster
      -
      - 17.6 um
+
+Release 1.4 hand-off, the key mask read
+---------------------------------------
+
+Release 1.4 is release 1.3's 1.1 GHz top with the key mask read added by a
+change in the metal layers alone. The walker of release 1.3 and the 1.0 GHz
+grade do not change. Ports, pin order, outline, cells and their places,
+the clock tree and the supply grid are those of release 1.3, and its
+descriptions above hold except where this section differs.
+
+The command
+~~~~~~~~~~~
+
+Opcode 6 is the key mask read, one flit. It returns its sequence number,
+status 0, opcode 6 and the key mask in data bits 5:0, with data bits 31:6
+zero. It is handled exactly as a bad opcode: in order at the head, waiting
+while the response queue is full, taking no context and leaving the
+pointer and a pending low flit as they are. It returns the mask in force
+when it is taken, so a mask write taken before it is seen. Releases 1.0 to
+1.3 answer opcode 6 with status 1, and opcodes 0 and 7 to 15 stay bad.
+``doc/interface.rst`` gives the details. Throughput, latency and the node
+loop are those of release 1.3.
+
+Views
+~~~~~
+
+The changed top's views are written from its final database into
+``build/views_mask_read/`` by ``make mask-read-views``: netlist, SPEF, SDC
+for both modes, Liberty at three corners, LEF and GDS. The walker's views
+in that folder are release 1.3's. Release 1.3's top views must not be used
+with release 1.4's GDS, since chip-level LVS would fail on the rewired
+spares.
+
+Used spares and changed masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change uses 48 spares of the top's south clusters c00 to c14: 14 AND2,
+13 OR2, six NOR2, four AOI22, four OAI22, three OAI21, two NAND2 and two
+INV. No spare flop and no BUFx4 is used. ``doc/spare_map.rst`` names each
+with its output net. Used spares stay ``dont_touch``, and their unused
+cluster mates stay tied.
+
+The masks to make again are those of M2, V1, V2, M3, V3, M4, V4, M5, V5
+and M6, ten layers, all changes within the south region (x 209 to 236 um,
+y 0.6 to 32.4 um). M1 and every base layer, M7, V6 and the supply layers
+V7 to V9, M8 and M9 are release 1.3's. The walker's GDS inside the top is
+release 1.3's.
+
+Figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off of the changed top (run t1400-signoff-2) and the own
+checks on its layout, beside release 1.3's (``runs/mask_read_1400.rst``
+gives more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - top setup, ``func`` SS, and hold, FF
+     - +44.8 ps, +9.9 ps
+     - +41.2 ps, +9.9 ps
+   * - flat timing, setup SS and hold FF
+     - +44.0 ps, +9.9 ps
+     - +40.8 ps, +9.9 ps
+   * - spine at the walker pins, SS in and out, FF minimum
+     - 504.0, 581.6, 21.4 ps
+     - 505.2, 580.7, 22.2 ps
+   * - IR drop of both levels, ``VDD`` and ``VSS``
+     - 1.699%, 1.675%
+     - 1.699%, 1.675%
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - nets routed again
+     -
+     - 140, the change's own list
+   * - block power, SS, workload
+     - 689.1 mW
+     - 689.1 mW
+
+The frozen check of the changed top fails on its M1 item, which counts the
+V1 vias that every rewired pin needs, so release 1.4 is not signed off. The
+README's open items give the cause.

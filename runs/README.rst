@@ -661,6 +661,39 @@ sign-off run reports.
      - 0
      -
      -
+   * - t1400-route-1
+     - sukhona_fc_1100_eco, key mask read
+     - 18cc5f0
+     - 48 spares wired in, 140 nets routed in the scratch session, 1 gcell edge over by 1 track in the first global routes
+     -
+     -
+     -
+     - 0
+     - 0 after the third iteration
+     - 247,968
+     - 147,631 (22,813 in the top)
+   * - t1400-signoff-1
+     - sukhona_fc_1100_eco
+     - 18cc5f0
+     - sign-off FAIL: frozen layer M1 (V1 vias), and the bench checks before the bench patch; layout and timing checks PASS
+     - +41.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 247,968
+     - 147,631 (22,813 in the top)
+   * - t1400-signoff-2
+     - sukhona_fc_1100_eco
+     - see ``mask_read_1400.rst``
+     - sign-off FAIL on frozen layer M1 alone, recorded
+     - +41.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 247,968
+     - 147,631 (22,813 in the top)
 
 The top's cell counts include its six walker instances. Records:
 
@@ -683,3 +716,5 @@ The top's cell counts include its six walker instances. Records:
 - ``release.rst``: release 1.0 (run s-3), release 1.1 (run s-4), release
   1.2 (run s-5) and release 1.3 (run s-6), with their verdicts and excerpts
 - ``eco_mask.rst``: the release 1.1 key mask ECO, e-edit-1 to e-signoff-1
+- ``mask_read_1400.rst``: the release 1.4 key mask read, t1400-route-1 to
+  t1400-signoff-2

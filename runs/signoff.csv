@@ -40,6 +40,28 @@ sukhona_fc_1100,setup_slack_ns,0.044846
 sukhona_fc_1100,synth_cells,15937
 sukhona_fc_1100,timed_endpoints,24604
 sukhona_fc_1100,wire_length_um,293753
+sukhona_fc_1100_eco,bench_lookup_latency_cycles,42
+sukhona_fc_1100_eco,bench_mlookups_per_s,750
+sukhona_fc_1100_eco,bench_mlookups_per_s_masked,625
+sukhona_fc_1100_eco,bench_node_loop_cycles,4
+sukhona_fc_1100_eco,bench_rule_write_gap_cycles,4
+sukhona_fc_1100_eco,bench_rule_write_hold_cycles,4
+sukhona_fc_1100_eco,bench_workload_end_ns,3560.6
+sukhona_fc_1100_eco,bench_workload_start_ns,1379
+sukhona_fc_1100_eco,cell_area_um2,3331.87
+sukhona_fc_1100_eco,core_area_um2,247847
+sukhona_fc_1100_eco,die_area_um2,247968
+sukhona_fc_1100_eco,excepted_endpoints,24
+sukhona_fc_1100_eco,exceptions,2
+sukhona_fc_1100_eco,hold_slack_ns,0.009915
+sukhona_fc_1100_eco,mlookups_per_s_1100,825
+sukhona_fc_1100_eco,mlookups_per_s_masked_1100,687.5
+sukhona_fc_1100_eco,period_ns,0.909
+sukhona_fc_1100_eco,power_mw,689.144
+sukhona_fc_1100_eco,setup_slack_ns,0.041219
+sukhona_fc_1100_eco,synth_cells,15996
+sukhona_fc_1100_eco,timed_endpoints,24604
+sukhona_fc_1100_eco,wire_length_um,294947
 sukhona_fc_eco,bench_lookup_latency_cycles,42
 sukhona_fc_eco,bench_mlookups_per_s,750
 sukhona_fc_eco,bench_mlookups_per_s_masked,625
