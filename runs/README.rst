@@ -694,6 +694,17 @@ sign-off run reports.
      - 0
      - 247,968
      - 147,631 (22,813 in the top)
+   * - s-7
+     - all six
+     - f474e47
+     - make signoff with the release bars from a clean checkout, release 1.4: PASS for the walker, both 1.0 GHz tops, walker_1100 and sukhona_fc_1100, FAIL for sukhona_fc_1100_eco on frozen layer M1 alone, every own check of both grades passed, release 1.3 rebuilt equal to s-6
+     - walker_1100 +59.7, sukhona_fc_1100 +44.8, sukhona_fc_1100_eco +41.2
+     - 0
+     - walker_1100 +14.0, sukhona_fc_1100 +9.9, sukhona_fc_1100_eco +9.9
+     - 0
+     - 0
+     -
+     -
 
 The top's cell counts include its six walker instances. Records:
 
@@ -714,7 +725,8 @@ The top's cell counts include its six walker instances. Records:
 - ``closure.rst``: w-grt-5 to w-signoff-6, t-cts-3 to t-signoff-3, the
   flat timing stop of run s-2 and its fix
 - ``release.rst``: release 1.0 (run s-3), release 1.1 (run s-4), release
-  1.2 (run s-5) and release 1.3 (run s-6), with their verdicts and excerpts
+  1.2 (run s-5), release 1.3 (run s-6) and release 1.4 (run s-7), with
+  their verdicts and excerpts
 - ``eco_mask.rst``: the release 1.1 key mask ECO, e-edit-1 to e-signoff-1
 - ``mask_read_1400.rst``: the release 1.4 key mask read, t1400-route-1 to
   t1400-signoff-2

@@ -508,3 +508,95 @@ are listed in the README: the walker's reach at the rule channels' closed
 ends, a top cluster moved in legalization, the setup that the south
 clusters cost, and a base on which no metal-only change has been tried.
 
+
+Release 1.4
+===========
+
+Release 1.4, the key mask read as a metal-only change of the 1.1 GHz top,
+is commit f474e47. Run s-7 cloned that commit into an empty folder, with an
+empty ``build/``, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+which rebuilt releases 1.0 and 1.1 with their sign-off and own checks, the
+1.1 GHz grade with its spares, compared that rebuild with release 1.3's own
+build, made the change on it, and signed off and checked all six levels.
+It took 114 minutes on 15 cores (16:46 to 18:40 UTC). Every timing figure
+rests on the SRAMs' typical-only views and is an estimate.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sukhona_fc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS walker_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF FAIL sukhona_fc_1100_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+The changed top fails on one item alone::
+
+  FAIL  frozen       12 of 13 items passed, 82 s
+        fail layer/M1: 132 changes: _00135_ (VIA12 new at 222.507 0.891), _00136_ (VIA12 new at 222.021 9.603), ...
+
+Every own step of both grades passed, the release 1.4 steps included:
+
+::
+
+  1100  release-1.3-rebuild pass
+  1100  mask-read-final    pass
+  1100  release-1.2-rebuild pass
+  1100  mask-read-wiring   pass
+  1100  mask-read-masks    pass
+  1100  mask-read-signoff  FAIL SIGNOFF FAIL
+  1100  mask-read-scan-shift pass
+  1100  mask-read-four-state pass
+  1100  mask-read-flat-timing pass
+  1100  mask-read-spine-arrival pass
+  1100  mask-read-ir-total pass
+  1100  mask-read-targets  pass
+  1100  mask-read-views    pass
+  1100  mask-read-views-compare pass
+
+Rebuilt and compared
+--------------------
+
+The rebuilt grade equals release 1.3's own build of run s-6::
+
+  walker_1100.def: equal
+  walker_1100.v: equal
+  walker_1100.gds: equal
+  sukhona_fc_1100.def: equal
+  sukhona_fc_1100.v: equal
+  sukhona_fc_1100.gds: equal
+  RELEASE CHECKSUMS EQUAL: 6 files
+
+Release 1.2's layouts rebuilt without spares equalled its checksums as in
+s-6. The changed top's final DEF and netlist equal those of sign-off run
+t1400-signoff-2 byte for byte, and its GDS equals that run's with the dates
+blanked, so the figures of ``runs/mask_read_1400.rst`` are those of s-7.
+
+Excerpts of the change's own checks
+-----------------------------------
+
+::
+
+  WIRING UNCHANGED: 22252 nets compared, 140 listed nets excluded
+  MASKS CHANGED: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6 (10 layers)
+  MASK CHANGES WITHIN ALLOWED LAYERS
+  flat func SS: setup WNS 40.8 ps, TNS 0.0 ps, hold WNS 30.2 ps, TNS 0.0 ps
+  flat func FF: setup WNS 233.4 ps, TNS 0.0 ps, hold WNS 9.9 ps, TNS 0.0 ps
+  spine SS bar input_max 505.2 <= 620.0 pass u_walker2/req_data[90]
+  spine SS bar output_max 580.7 <= 655.0 pass u_walker0/resp_valid
+  spine FF bar input_min 22.2 >= 20.0 pass u_walker4/rst_n
+
+What stays open
+---------------
+
+Release 1.4 is not signed off. The frozen check files each V1 via with its
+M1 landing under layer M1, so the 132 V1 vias of the rewired pins fail the
+item, while the M1 mask itself is unchanged. The README lists it as a tool
+item; ``make mask-read-masks`` stands in for it. Release 1.3 stays the
+signed-off base of the grade.
