@@ -95,7 +95,7 @@ SIGNOFF_STEPS_1000 := walker-final top-final eco-final walker-signoff top-signof
 	eco-views-compare
 SIGNOFF_STEPS_1100 := walker-final top-final release-1.3-rebuild walker-signoff top-signoff mask-read-final \
 	walker-scan-shift top-scan-shift top-four-state flat-timing spine-arrival ir-total targets macro-map-check \
-	level-views views-compare release-1.2-rebuild mask-read-wiring mask-read-masks mask-read-signoff \
+	level-views views-compare release-1.2-rebuild mask-read-wiring mask-read-masks mask-read-except mask-read-signoff \
 	mask-read-scan-shift mask-read-four-state mask-read-flat-timing mask-read-spine-arrival mask-read-ir-total \
 	mask-read-targets mask-read-views mask-read-views-compare
 GRADE_NAME := $(or $(GRADE),1000)

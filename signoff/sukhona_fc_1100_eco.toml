@@ -1,4 +1,4 @@
-include = ["signoff/sukhona_fc_1100.limits.toml", "signoff/sukhona_fc_1100_bumps.toml"]
+include = ["signoff/sukhona_fc_1100.limits.toml", "signoff/sukhona_fc_1100_bumps.toml", "signoff/sukhona_fc_1100_eco_frozen.toml"]
 design = "designs/sukhona_fc_1100_eco.json"
 
 [[macro]]
@@ -20,7 +20,7 @@ gds = "build/mask_read/final.gds"
 start = "build/sukhona_fc_1100/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1", "V7", "V8", "V9", "M8", "M9"]
-reason = "release 1.4 is a metal-only change on release 1.3's masks: every cell keeps its master, place and orientation, the pins and the clock tree stay, and M1 with the supply layers V7 to V9, M8 and M9 above the signals keep their shapes"
+reason = "release 1.4 is a metal-only change on release 1.3's masks: every cell keeps its master, place and orientation, the pins and the clock tree stay, and M1 with the supply layers V7 to V9, M8 and M9 above the signals keep their shapes. The change's own nets (the spare mapping's net list) are excepted, because every rewired cell pin needs a new VIA12 whose M1 landing lies inside the pin's shape and which the check counts as M1 wiring of its net. Every other net's M1 stays frozen, and the GDS layer comparison holds the M1 mask of the whole top"
 
 [[mode]]
 name = "func"

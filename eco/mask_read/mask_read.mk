@@ -170,7 +170,23 @@ release-1.3-rebuild:
 MASK_READ_SIGNOFF := $(SIGNOFF_RUNS)/sukhona_fc_1100_eco
 MASK_READ_CHECKS := build/own_checks_mask_read
 
-mask-read-signoff: $(MASK_READ_BUILD)/final.def
+# M1 EXCEPTIONS OF THE FROZEN CHECK
+# The list is committed with the configuration, so the sign-off run first
+# sees that it is still the one that the mapping and the routed change give.
+MASK_READ_EXCEPT := signoff/sukhona_fc_1100_eco_frozen.toml
+MASK_READ_EXCEPT_FLAGS = --nets $(MASK_READ_PATCH)/nets.txt --start $(MASK_READ_BASE)/final.def \
+	--final $(MASK_READ_BUILD)/final.def
+
+.PHONY: mask-read-except mask-read-except-update
+mask-read-except: $(MASK_READ_BUILD)/final.def
+	python3 eco/mask_read/frozen_except.py $(MASK_READ_EXCEPT_FLAGS) --out $(MASK_READ_BUILD)/frozen_except.toml
+	diff -u $(MASK_READ_EXCEPT) $(MASK_READ_BUILD)/frozen_except.toml \
+		|| { echo "mask-read-except: $(MASK_READ_EXCEPT) is not the list of the routed change"; exit 1; }
+
+mask-read-except-update: $(MASK_READ_BUILD)/final.def
+	python3 eco/mask_read/frozen_except.py $(MASK_READ_EXCEPT_FLAGS) --out $(MASK_READ_EXCEPT)
+
+mask-read-signoff: mask-read-except
 	@listed=$$(grep -c . $(MASK_READ_PATCH)/nets.txt); \
 	bound=$$(python3 -c "import sys, tomllib; goals = tomllib.load(open(sys.argv[1], 'rb'))['goal']; \
 		print([goal['max'] for goal in goals if goal['figure'] == 'nets_rerouted'][0])" $(MASK_READ_CONFIG)); \
