@@ -33,8 +33,10 @@ check-cases:
 
 # FUNCTION
 .PHONY: bench-walker bench-top
+# Coverage and mutants of the 1.0 top run in its full sign-off in make
+# signoff. CI takes them from release 1.4's bench on the patched copy.
 bench-top:
-	$(SIGNOFF) run signoff/sukhona_fc.toml --only lock,design,bench,coverage,mutants --out build/ci/bench_top
+	$(SIGNOFF) run signoff/sukhona_fc.toml --only lock,design,bench --out build/ci/bench_top
 
 bench-walker:
 	$(SIGNOFF) run signoff/walker.toml --only lock,design,bench,coverage,mutants --out build/ci/bench_walker
@@ -50,8 +52,8 @@ bench-1100: build/eco/copy/.patched
 .PHONY: ci
 # The top's checks take the walker's views from its placed database, so that
 # CI stops at placement at both levels. Release 1.4's bench, with coverage
-# and mutants, stands in for release 1.1's, which it patches further and
-# which the full sign-off of the 1.1 top in make signoff runs.
+# and mutants, stands in for those of release 1.0 and release 1.1, which it
+# patches further and which the full sign-offs in make signoff run.
 ci: check-cases proofs bench-top bench-mask-read bench-walker bench-1100 walker-ci walker-early
 	$(MAKE) --no-print-directory top-check top-early WALKER_DB=$(WALKER_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory ci-1100
