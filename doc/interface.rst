@@ -475,6 +475,18 @@ Results leave in any order between walkers, and in the order of completion
 within a walker, which need not be the order of dispatch. The order of a
 lookup result and a configuration response is free, except as stated below.
 
+While ``tx_ready`` is low no word leaves, and the responses of
+configuration commands collect inside the block. It holds six of them: two
+words in the ``tx`` register (the one offered on ``tx_data`` and one behind
+it) and four in the decoder's response queue. A seventh command that needs
+a response waits at the head of the input, and the input register takes
+one more flit behind it, whatever its kind. ``rx_ready`` then stays low
+until a word leaves. From an idle block with ``tx_ready`` held low, exactly
+eight flits are taken when the first seven are one-flit commands that each
+need a response (mask writes, mask reads or bad commands), and the ninth
+flit waits. Lookup results that reach the ``tx`` register take room from
+the responses, so fewer flits are taken while keys are in flight.
+
 Where requests meet (every row that names a mask write is the change of
 release 1.1, and every row that names a mask read is the change of
 release 1.4 on the 1.1 GHz top):
