@@ -476,3 +476,20 @@ changed for each row below.
      - note
      - The mask read cases go into the existing runs.
      - the change's bench under ``signoff/sukhona_fc_1100_eco.toml``
+   * - K6
+     - The plan froze M1 while letting V1 change, but the frozen check
+       counts a via under every layer that it touches. Each new VIA12 of a
+       rewired pin is M1 wiring of its net, so release run s-7 failed
+       ``layer/M1`` with 132 changes, every one a VIA12 of a changed net,
+       while the GDS comparison found the M1 mask unchanged. Every
+       metal-only change in ASAP7 rewires M1 pins, so that table could
+       never pass.
+     - serious
+     - M1 stays among the frozen layers, and the table excepts the
+       change's own nets by name, from a list generated from the mapping's
+       net list and the two final DEFs and committed with its generator.
+       Every other net's M1 stays frozen, and the GDS layer comparison
+       holds the M1 mask of the whole top.
+     - the change's sign-off with the except list (run t1500-signoff-1,
+       frozen 14 of 14), ``mask-read-except`` (seen failing on a list that
+       differs), ``mask-read-masks``, ``mask-read-wiring``

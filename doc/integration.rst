@@ -1213,7 +1213,11 @@ routing layers and their vias:
 - The change is signed off with the grade's limits and a ``[frozen]``
   table that keeps ports, pins, pin order, outline, placement, base layers
   and the clock tree, with no cell added, removed, resized or moved, and
-  every other net's wiring is compared with the base's DEF.
+  every other net's wiring is compared with the base's DEF. Its frozen
+  layers can hold M1 only with the change's own nets excepted by name,
+  because the check counts each new VIA12 of a rewired pin, whose M1
+  landing lies inside the pin, as M1 wiring of its net. The GDS layer
+  comparison then holds the M1 mask of the whole block.
 
 Clock, scan and power with spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1346,6 +1350,7 @@ gives more):
      - 689.1 mW
      - 689.1 mW
 
-The frozen check of the changed top fails on its M1 item, which counts the
-V1 vias that every rewired pin needs, so release 1.4 is not signed off. The
-README's open items give the cause.
+The changed top is signed off with M1 frozen for every net but the 132
+of its own nets whose VIA12s changed (``signoff/sukhona_fc_1100_eco_frozen.toml``),
+and its GDS equals release 1.3's on M1 and every layer outside the ten
+changed masks.

@@ -542,6 +542,13 @@ grade do not change.
   as special wiring, and their wiring is spliced back. Own checks compare
   every other net's wiring with release 1.3's and list the GDS layers that
   differ, which must lie within M2 to M7 and V1 to V6.
+- The sign-off's frozen table keeps ports, pins, pin order, outline,
+  placement, base layers, the clock tree and the layers M1, V7 to V9, M8
+  and M9. It excepts the change's own nets by name, from a list generated
+  from the mapping's net list and committed, since each new VIA12 of a
+  rewired pin counts as M1 wiring of its net. Its goals allow no cell
+  added, removed, resized or moved and at most the change's own nets
+  routed again.
 - ``make signoff`` first compares the rebuilt release 1.3 with its own
   build (run s-6) by committed checksums, then runs the change and signs
   off ``sukhona_fc_1100_eco`` beside the other five levels, with the own

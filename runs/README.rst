@@ -705,6 +705,17 @@ sign-off run reports.
      - 0
      -
      -
+   * - t1500-signoff-1
+     - sukhona_fc_1100_eco
+     - 514dc7b, layout of s-7
+     - sign-off PASS under the release bars with the change's own nets excepted on M1 (frozen 14 of 14)
+     - +41.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 247,968
+     - 147,631 (22,813 in the top)
 
 The top's cell counts include its six walker instances. Records:
 

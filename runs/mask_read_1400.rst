@@ -13,8 +13,11 @@ t1400-signoff-2, the recorded sign-off of the changed top, whose layout is
 that of commit 18cc5f0 and whose bench patch followed in later commits,
 and from the own checks on that layout. Run t1400-signoff-1 of the same
 layout, before the bench patch, gave the same layout and timing figures.
-Every check of t1400-signoff-2 passed but the frozen check's M1 item. All
-timing rests on typical-only SRAM views and is an estimate.
+Every check of t1400-signoff-2 passed but the frozen check's M1 item.
+Run t1500-signoff-1 signed the same layout off under the release bars with
+the M1 exceptions of commit 514dc7b (section Frozen figures), and its
+figures equal t1400-signoff-2's. All timing rests on typical-only SRAM
+views and is an estimate.
 
 .. image:: ../doc/images/sukhona_fc_1100_eco_south.png
    :width: 460
@@ -241,17 +244,42 @@ From the sign-off's frozen check against release 1.3's final DEF:
      - kept
      - kept
    * - layer M1
-     - kept
-     - 132 changes, every one a V1 via (VIA12) on a changed net
+     - kept but for the change's own nets
+     - 0 changes, 132 excepted
 
-The M1 item fails. The check files each VIA12, the V1 cut with its M1 and
-M2 landings, under M1, by net. Every cell pin of ASAP7 is on M1, so a
-metal-only change that rewires any pin moves V1 vias between nets and
-fails the item, whatever the M1 shapes. The M1 mask itself is unchanged:
-the GDS comparison below finds no difference on M1 (19/0). The item stays
-open with a reason that starts with 'tool:' in the README's pending list,
-and the GDS comparison stands in for it. The locked pending list cannot
-take the row, so the changed top's sign-off ends in SIGNOFF FAIL on it.
+We planned M1 as frozen while V1 could change, but the frozen check counts
+a via under every layer that it touches. A VIA12 with its M1 landing is
+M1 wiring of its net, so t1400-signoff-2 failed the item with 132 changes,
+every one a VIA12 of a changed net. Every cell pin of ASAP7 is on M1, and
+every pin that a metal-only change rewires needs a new VIA12 whose M1
+landing lies inside the pin's shape. The check behaves as its notes say,
+so the table was wrong, not the check.
+
+The table now excepts the change's own nets by name
+(``signoff/sukhona_fc_1100_eco_frozen.toml``). The list is written by
+``eco/mask_read/frozen_except.py`` from the mapping's net list
+(``build/mask_read/patch/nets.txt``) and the two final DEFs. A listed net
+is excepted when it places or removes a VIA12 or an M1 shape at a place
+where the other layout has none. That holds for 132 of the 140 nets. The
+other 8 (``_00161_``, ``_00163_``, ``_00168_``, ``_03578_``, ``_04293_``,
+``_05640_``, ``_05792_``, ``_06930_``) each take a spare input that a tie
+net held, and their new VIA12 stands where the tie net's was, so their M1
+is unchanged and they stay frozen. The check refuses an except name that
+matches no change: a run of the frozen check alone with all 140 nets
+listed failed with ``8 frozen.except names that match no change``.
+``make mask-read-except`` writes the list again before the sign-off and
+fails when it differs from the committed one. It was seen failing on a
+committed list without ``_00135_``. Every other net's M1 stays frozen, and
+the GDS comparison below holds the M1 mask of the whole top.
+
+From t1500-signoff-1::
+
+  PASS  frozen       14 of 14 items passed, 76 s
+          note: layer/M1: frozen.except allows 132 changes
+  SIGNOFF PASS sukhona_fc_1100_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The except list does not change what ``nets_rerouted`` counts: it stays at
+140, every net of the change's list.
 
 Changed masks
 -------------

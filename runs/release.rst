@@ -595,8 +595,9 @@ Excerpts of the change's own checks
 What stays open
 ---------------
 
-Release 1.4 is not signed off. The frozen check files each V1 via with its
-M1 landing under layer M1, so the 132 V1 vias of the rewired pins fail the
-item, while the M1 mask itself is unchanged. The README lists it as a tool
-item; ``make mask-read-masks`` stands in for it. Release 1.3 stays the
-signed-off base of the grade.
+Run s-7 did not sign release 1.4 off. The frozen check counts a via under
+every layer that it touches, so the 132 VIA12s of the rewired pins are M1
+wiring of their nets, while the M1 mask itself is unchanged. The check
+behaves as its notes say, and the fault was the frozen table, which kept M1
+for every net. Run s-8 below signs the change off with the change's own
+nets excepted on M1.
