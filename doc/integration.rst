@@ -767,6 +767,13 @@ databases into ``build/views/``. None of them is committed.
      - one for each mode (``func``, ``shift``) and corner, as sign-off reads
        it, naming the port reference register of that corner
 
+The top's GDS holds two exact copies of the shapes of every standard cell
+that the walker uses and of nine via cells, because the final merge reads
+the walker's GDS, with its own copies of those cells, after the kit's. The
+masks are unchanged. A chip-level merge in KLayout should read the kit's
+GDS after the top's with the conflict mode that skips or overwrites a cell
+already defined, not the default, which adds the shapes of a third copy.
+
 The walker keeps 280 ps behind its request and response pins, so the top's
 spine wiring has 720 ps, with a minimum input delay of 20 ps. These budgets
 are derived in the walker floorplan note, section Port budgets.

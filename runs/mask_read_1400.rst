@@ -324,6 +324,13 @@ Other checks
   the survivors are those of the grade's earlier runs, all in walker RTL
   that the change leaves alone. It failed on a merge select without
   ``response_valid`` and on swapped mask bits in scratch copies of the RTL.
+- The bench's case of a mask read behind a full response queue expects the
+  count that section Dispatch and order of the interface notes gives: with
+  ``tx_ready`` low, four or five bad commands, the read and six keys are
+  all taken, and with six or seven bad commands exactly eight flits are
+  taken (six responses held, the seventh command at the head and one flit
+  behind it). The count was read from the RTL's queue and register depths
+  and agrees with the bench's expectation, which passes in t1500-signoff-1.
 
 Not done or not examined
 ------------------------
