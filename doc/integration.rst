@@ -1325,8 +1325,8 @@ release 1.3's.
 Figures of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From the sign-off of the changed top (run t1400-signoff-2) and the own
-checks on its layout, beside release 1.3's (``runs/mask_read_1400.rst``
+From the sign-off of the changed top in release run s-8, whose layout and
+figures equal those of run t1400-signoff-2, and the own checks on its layout, beside release 1.3's (``runs/mask_read_1400.rst``
 gives more):
 
 .. list-table::

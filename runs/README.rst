@@ -716,6 +716,17 @@ sign-off run reports.
      - 0
      - 247,968
      - 147,631 (22,813 in the top)
+   * - s-8
+     - all six
+     - b8da91d
+     - make signoff with the release bars from a clean checkout, release 1.4 with the M1 exceptions: PASS for all six levels, every own check of both grades passed, release 1.3 rebuilt equal to s-6, every final DEF equal to s-7's
+     - walker_1100 +59.7, sukhona_fc_1100 +44.8, sukhona_fc_1100_eco +41.2
+     - 0
+     - walker_1100 +14.0, sukhona_fc_1100 +9.9, sukhona_fc_1100_eco +9.9
+     - 0
+     - 0
+     -
+     -
 
 The top's cell counts include its six walker instances. Records:
 

@@ -601,3 +601,82 @@ wiring of their nets, while the M1 mask itself is unchanged. The check
 behaves as its notes say, and the fault was the frozen table, which kept M1
 for every net. Run s-8 below signs the change off with the change's own
 nets excepted on M1.
+
+
+Release 1.4, signed off
+=======================
+
+Commit b8da91d adds the frozen table's M1 exceptions of the change's own
+nets (``signoff/sukhona_fc_1100_eco_frozen.toml``, written by
+``eco/mask_read/frozen_except.py``) and the step ``mask-read-except``,
+which compares that list with a fresh one before the sign-off. Nothing of
+the change's layout, spares, netlist or checksums moved. Run s-8 cloned
+that commit into an empty folder, with an empty ``build/``, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+It took 107 minutes on 15 cores (19:57 to 21:44 UTC). Every timing figure
+rests on the SRAMs' typical-only views and is an estimate.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sukhona_fc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS walker_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sukhona_fc_1100_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every level's report has ``"release": true``. The changed top's frozen
+check::
+
+  PASS  frozen       14 of 14 items passed, 74 s
+          note: layer/M1: frozen.except allows 132 changes
+
+Every own step of both grades passed, 24 of the 1.0 GHz grade and 29 of
+the 1.1 GHz grade. The release 1.4 steps::
+
+  1100  release-1.3-rebuild pass
+  1100  mask-read-final    pass
+  1100  release-1.2-rebuild pass
+  1100  mask-read-wiring   pass
+  1100  mask-read-masks    pass
+  1100  mask-read-except   pass
+  1100  mask-read-signoff  pass SIGNOFF PASS
+  1100  mask-read-scan-shift pass
+  1100  mask-read-four-state pass
+  1100  mask-read-flat-timing pass
+  1100  mask-read-spine-arrival pass
+  1100  mask-read-ir-total pass
+  1100  mask-read-targets  pass
+  1100  mask-read-views    pass
+  1100  mask-read-views-compare pass
+
+Rebuilt and compared
+--------------------
+
+The rebuilt grade equals release 1.3's build of run s-6
+(``RELEASE CHECKSUMS EQUAL: 6 files``), and release 1.2's layouts rebuilt
+without spares equal its checksums. Every final DEF of s-8 equals s-7's
+byte for byte, and the changed top's netlist and GDS (dates blanked) equal
+s-7's, so the figures of ``runs/mask_read_1400.rst`` hold for s-8.
+
+::
+
+  frozen_except.py: 132 of 140 listed nets change M1
+  WIRING UNCHANGED: 22252 nets compared, 140 listed nets excluded
+  MASKS CHANGED: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6 (10 layers)
+  MASK CHANGES WITHIN ALLOWED LAYERS
+  flat func FF: setup WNS 233.4 ps, TNS 0.0 ps, hold WNS 9.9 ps, TNS 0.0 ps
+
+What stays open
+---------------
+
+Nothing fails. The weaknesses of the change (its mapping's reliance on
+release 1.3's netlist structure, the side chain of the opcode 6 decode that
+was not budgeted, whole-net rerouting, the untried repair by spare buffers
+and spare flops) and the repeated cell shapes of every top GDS are listed
+in the README.
