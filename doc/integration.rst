@@ -1294,7 +1294,7 @@ while the response queue is full, taking no context and leaving the
 pointer and a pending low flit as they are. It returns the mask in force
 when it is taken, so a mask write taken before it is seen. Releases 1.0 to
 1.3 answer opcode 6 with status 1, and opcodes 0 and 7 to 15 stay bad.
-``doc/interface.rst`` gives the details. Throughput, latency and the node
+The Sukhona-FC interface document gives the details. Throughput, latency and the node
 loop are those of release 1.3.
 
 Views

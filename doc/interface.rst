@@ -48,7 +48,8 @@ east, and each bus runs in bit order from west to east.
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.0 GHz (10 ns in scan shift).
+     - Core clock, 1.0 GHz, or 1.1 GHz (909 ps) on the 1.1 GHz grade
+       (10 ns in scan shift).
    * - ``tx_ready``
      - in
      - 1
@@ -174,7 +175,8 @@ status 2 with the low flit's sequence number. It neither waits nor changes
 the epoch, whatever its flags.
 
 Every command returns exactly one response, with the sequence number of
-the flit that opened it. A command whose flits break the order below
+the flit that opened it. Sequence numbers need not be unique, and each
+command gets its own response. A command whose flits break the order below
 returns status 3 and writes nothing:
 
 - a high flit with no low flit pending, or whose opcode or address differ
@@ -185,8 +187,10 @@ returns status 3 and writes nothing:
   becomes pending.
 
 A status 3 response carries the opcode of the flit whose sequence number it
-carries. A key, a read, a walker mask write, a key mask read or a bad opcode
-between the two flits of a write leaves the pending low flit pending.
+carries. A command answered with status 3 neither waits nor changes the
+epoch, whatever its flags. A key, a read, a walker mask write, a key mask
+read or a bad opcode between the two flits of a write leaves the pending
+low flit pending.
 
 A read carries no data. It names one walker and returns 32 bits of that
 walker's copy of one node or rule: bits ``32*word+31`` to ``32*word`` of the
@@ -261,13 +265,19 @@ dispatched and whose results have not yet left the result queue for the
 - With both flags set, the write waits once and then acts as a swap.
 
 A write waits when its high flit is at the head of the input. While it
-waits, the input stalls and nothing behind it is taken. The response queue
-of the configuration decoder holds four responses, and a write or a bad
-command is also held at the head while that queue is full. Keys
-that are already dispatched go on and return their results, so the wait
-ends by itself. Software builds a new subtree in nodes that no lookup can
-reach, points a parent at it with one ``swap`` write, and writes the old
-subtree's nodes and rules again only with ``retired`` set.
+waits, nothing behind it is handled. Keys that are already dispatched go on
+and return their results, so the wait ends by itself.
+
+The configuration decoder has a response queue of four entries. A command
+that needs a place in it waits at the head of the input while the queue is
+full. These commands are a bad opcode or a key mask read, a walker mask
+write, a read answered with status 2, a write's high flit, and a low flit
+that arrives while another low flit is pending. Keys, reads with status 0
+and a low flit with none pending do not wait for the queue.
+
+Software builds a new subtree in nodes that no lookup can reach, points a
+parent at it with one ``swap`` write, and writes the old subtree's nodes
+and rules again only with ``retired`` set.
 
 The epoch in a result is the dispatch epoch only. A key dispatched before
 a swap may read the parent node either before or after the swap write, so
@@ -323,7 +333,8 @@ Each walker holds 512 nodes of 128 bits. Node 0 is the root.
 Field codes are 0 source address, 1 destination address, 2 source port,
 3 destination port, 4 protocol, 5 virtual port. Codes 6 and 7 read as a
 field of value zero. For each cut, with the field value ``f`` (zero extended
-to 32 bits), shift ``s`` and width ``w`` (values above 8 are taken as 8)::
+to 32 bits), shift ``s`` and width ``w`` (width values above 8 are taken as
+8, and the shift is used as given)::
 
     c = (f >> s) & ((1 << w) - 1)
     index = (c1 << w0) | c0
@@ -450,13 +461,17 @@ Output word
 Dispatch and order
 ------------------
 
-The input is handled strictly in order. Keys are dispatched round robin
-over the walkers that the key mask enables. A key goes to the first walker
-at or after the pointer, counting up and from walker 5 round to walker 0,
-that is enabled and has a free context, and the pointer then moves to the
-walker after the one chosen. After reset the pointer stands at walker 0.
-Reads, mask writes and mask reads do not move the pointer, and it may
-stand on a masked walker.
+The input is handled strictly in order. Behind any flit that waits at the
+head, the input register takes one more flit, whatever its kind, and
+``rx_ready`` then stays low until the waiting flit is handled. Nothing
+behind it is handled before it.
+
+Keys are dispatched round robin over the walkers that the key mask
+enables. A key goes to the first walker at or after the pointer, counting
+up and from walker 5 round to walker 0, that is enabled and has a free
+context, and the pointer then moves to the walker after the one chosen.
+After reset the pointer stands at walker 0. Reads, mask writes and mask
+reads do not move the pointer, and it may stand on a masked walker.
 
 Each walker has ``CONTEXTS`` (12) contexts. A key or a read takes one; it is
 given back when the result or read response leaves the result queue for the
@@ -472,20 +487,29 @@ With all six bits of the key mask set, as after reset, dispatch is that of
 release 1.0.
 
 Results leave in any order between walkers, and in the order of completion
-within a walker, which need not be the order of dispatch. The order of a
-lookup result and a configuration response is free, except as stated below.
+within a walker, which need not be the order of dispatch. Responses from
+the decoder's queue (every command but a read with status 0) leave in input
+order, a write's at its high flit, and each leaves before the result of any
+later key. The order of a
+read's response with status 0 and the other responses is free. Otherwise
+the order of a lookup result and a configuration response is free, except
+as the table below states.
 
-While ``tx_ready`` is low no word leaves, and the responses of
-configuration commands collect inside the block. It holds six of them: two
-words in the ``tx`` register (the one offered on ``tx_data`` and one behind
-it) and four in the decoder's response queue. A seventh command that needs
-a response waits at the head of the input, and the input register takes
-one more flit behind it, whatever its kind. ``rx_ready`` then stays low
-until a word leaves. From an idle block with ``tx_ready`` held low, exactly
-eight flits are taken when the first seven are one-flit commands that each
-need a response (mask writes, mask reads or bad commands), and the ninth
-flit waits. Lookup results that reach the ``tx`` register take room from
-the responses, so fewer flits are taken while keys are in flight.
+While ``tx_ready`` is low no word leaves, and the responses from the
+decoder's queue collect inside the block. It holds six of them: two words
+in the ``tx`` register (the one offered on ``tx_data`` and one behind it)
+and four in the decoder's response queue. A seventh such command waits at
+the head of the input until a word leaves. From an idle block with
+``tx_ready`` held low, exactly eight flits are taken when the first seven
+are one-flit commands that each need a place in the response queue (mask
+writes, mask reads or bad opcodes), and the ninth flit waits. Lookup
+results that reach the ``tx`` register take room from the responses, so
+fewer flits are taken while keys are in flight.
+
+With keys alone, an idle block with ``tx_ready`` held low takes exactly
+76 keys when all six walkers are enabled: 12 for each enabled walker, two
+whose results fill the ``tx`` register, one at the head and one in the
+input register.
 
 Where requests meet (every row that names a mask write is the change of
 release 1.1, and every row that names a mask read is the change of
@@ -512,14 +536,14 @@ release 1.4 on the 1.1 GHz top):
      - the write waits as described above; its response follows every
        result of the previous epoch
    * - write, then a key
-     - the write's response leaves before the key's result, because
-       configuration responses go ahead of lookup results at the merge
+     - the write's response leaves before the key's result, by the order of
+       the decoder's queue given above
    * - mask write, then a key
      - the key goes to a walker that the new mask enables, and the mask
        write's response leaves before the key's result
    * - key waiting at the head, then a mask write
      - the key is dispatched under the old mask once a walker enabled by
-       that mask has a free context, and the mask write is taken after it
+       that mask has a free context, and the mask write is handled after it
    * - mask write between the two flits of a write
      - the low flit stays pending and the mask write answers with its own
        sequence number. The write completes with its high flit as before.
@@ -528,8 +552,8 @@ release 1.4 on the 1.1 GHz top):
        broadcast. A walker masked before the swap does not hold up the wait,
        because its keys still finish.
    * - mask write with the response queue full
-     - the mask write waits at the head, with nothing behind it taken, until
-       a response leaves. The old mask stays in force until then.
+     - the mask write waits at the head, with nothing behind it handled,
+       until a response leaves. The old mask stays in force until then.
    * - keys in flight on a walker, then a mask write that masks it
      - they finish on that walker, return their results with their dispatch
        epoch and count in that epoch. The order of those results and the
@@ -587,16 +611,23 @@ Timing at the ports
      - 43 cycles
    * - added latency for each further node visited
      - 4 cycles (the node visit loop)
+   * - lookup that ends in an error after ``v`` visits, idle block
+     - 2 cycles more than a hit of depth ``v``
    * - sustained rate, trees eight deep, keys offered every cycle, all six
        walkers enabled
-     - 0.75 lookups a cycle, 750 M lookups/s
+     - 0.75 lookups a cycle, 750 M lookups/s at 1.0 GHz and 825 M
+       lookups/s at 1.1 GHz
    * - sustained rate, as above, one walker masked
-     - 0.625 lookups a cycle, 625 M lookups/s (the node read port of each
-       enabled walker binds)
+     - 0.625 lookups a cycle, 625 M lookups/s at 1.0 GHz and 687.5 M
+       lookups/s at 1.1 GHz (the node read port of each enabled walker
+       binds)
    * - rule writes to one walker
      - at most one every four cycles
    * - lookup held back by configuration traffic to its walker
-     - result within 43 cycles after that traffic ends
+     - for trees eight deep, result within 42 cycles after the edge that
+       handles the last flit of that traffic (writes, and reads of that
+       walker), which is 43 cycles after the edge that takes that flit where
+       it does not wait
    * - initialisation after reset
      - ``rx_ready`` rises 256 to 270 cycles after the first edge that
        samples ``rst_n`` high

@@ -148,7 +148,8 @@ Top units
 
 - The configuration decoder classifies the rx head, assembles the two flits
   of a write into one 128-bit beat, applies the ``swap`` and ``retired``
-  waits, issues reads, and queues write responses for the merge. It holds the
+  waits, issues reads, and queues the responses of every command but a read
+  answered with status 0, which returns through its walker. It holds the
   rx head so that rule-write beats reach a walker at least four cycles
   apart, which is the walker's read-modify-write time, so rule writes never
   queue in a walker.
@@ -424,7 +425,8 @@ classifying at five sixths of the rate. The command is opcode 5, the walker
 mask write, which the interface document specifies.
 
 - The decoder decodes opcode 5, holds the mask in six registers that reset
-  to ones, and queues the response like that of a read. The dispatcher ANDs
+  to ones, and queues the response in the decoder's response queue like that
+  of a bad opcode. The dispatcher ANDs
   the walker credits with the mask for the key round robin and the key
   credit flag, and reads keep the plain credits. The walker, the epoch
   tracker and the merge do not change.
