@@ -49,6 +49,24 @@ spine-arrival:
 		if [ $$result != 0 ]; then grep -E "^Error" $$log || tail -5 $$log; status=1; fi; \
 	done; [ $$status = 0 ]
 
+# FLOW CLOCK
+# Every stage that repairs timing must clock clk at the level's own period:
+# the constraints that the clock tree stage reads, the SDC that it and global
+# routing write, and what the routed ECO reads.
+.PHONY: flow-clock
+flow-clock:
+	@status=0; \
+	walker_settings=$$($(walker_orfs) print-FLOW_SDC | sed -n 's/^FLOW_SDC: //p'); \
+	python3 scripts/flow_clock.py --limits signoff/walker$(GRADE_SUFFIX).limits.toml \
+		walker/settings=$$walker_settings walker/4_cts=$(WALKER_RESULTS)/4_cts.sdc \
+		walker/5_1_grt=$(WALKER_RESULTS)/5_1_grt.sdc walker/eco=$(WALKER_ROUTED_SDC) \
+		walker/eco_level=$(WALKER_FLOW_SDC) || status=1; \
+	top_settings=$$($(top_orfs) print-TOP_FLOW_SDC | sed -n 's/^TOP_FLOW_SDC: //p'); \
+	python3 scripts/flow_clock.py --limits signoff/sukhona_fc$(GRADE_SUFFIX).limits.toml \
+		top/settings=$$top_settings top/4_cts=$(TOP_RESULTS)/4_cts.sdc \
+		top/5_1_grt=$(TOP_RESULTS)/5_1_grt.sdc top/eco=$(TOP_ROUTED_SDC) || status=1; \
+	[ $$status = 0 ]
+
 # IR DROP OF BOTH LEVELS
 ir-total:
 	python3 scripts/ir_total.py --walker $(WALKER_SIGNOFF) --top $(TOP_SIGNOFF)
@@ -89,13 +107,13 @@ FINAL_GATE_NETLISTS := WALKER_GATE_NETLIST=$(WALKER_SIGNOFF)/layout/final.v \
 	TOP_GATE_NETLIST=$(TOP_SIGNOFF)/layout/final.v GATE_RUNS=$(OWN_CHECKS)/gate
 
 # The 1.0 GHz grade holds the 1.1 ECO top as well.
-SIGNOFF_STEPS_1000 := walker-final top-final eco-final walker-signoff top-signoff eco-signoff eco-sinks \
+SIGNOFF_STEPS_1000 := walker-final top-final flow-clock eco-final walker-signoff top-signoff eco-signoff eco-sinks \
 	walker-scan-shift top-scan-shift top-four-state flat-timing spine-arrival ir-total targets macro-map-check \
 	level-views views-compare eco-scan-shift eco-four-state eco-flat-timing eco-ir-total eco-targets eco-views \
 	eco-views-compare
-SIGNOFF_STEPS_1100 := walker-final top-final release-1.3-rebuild walker-signoff top-signoff mask-read-final \
+SIGNOFF_STEPS_1100 := walker-final top-final flow-clock walker-signoff top-signoff mask-read-final \
 	walker-scan-shift top-scan-shift top-four-state flat-timing spine-arrival ir-total targets macro-map-check \
-	level-views views-compare release-1.2-rebuild mask-read-wiring mask-read-masks mask-read-except mask-read-signoff \
+	level-views views-compare mask-read-wiring mask-read-masks mask-read-except mask-read-signoff \
 	mask-read-scan-shift mask-read-four-state mask-read-flat-timing mask-read-spine-arrival mask-read-ir-total \
 	mask-read-targets mask-read-views mask-read-views-compare
 GRADE_NAME := $(or $(GRADE),1000)

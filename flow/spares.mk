@@ -67,9 +67,12 @@ spare-check: $(WALKER_BUILD)/floorplan.def $(TOP_BUILD)/floorplan.def
 		--map $(TOP_SPARE_MAP)
 
 # RELEASE 1.2 REBUILD
-# Both grade levels built without spares must equal release 1.2's own build
-# byte for byte. release_checksums.py wrote the committed checksums from the
-# final layouts and netlists of release run s-5.
+# Both grade levels built without spares against release 1.2's own build,
+# byte for byte, from the checksums that release_checksums.py wrote from the
+# final layouts and netlists of release run s-5. Release 1.2's top was
+# repaired against the 1.0 GHz flow constraints after its clock tree, and
+# this tree lays it out with its own, so the target passes at commit e0e2a49
+# and is not a step of make signoff.
 RELEASE_1_2_WALKER := build/walker_1100_base
 RELEASE_1_2_TOP := build/sukhona_fc_1100_base
 

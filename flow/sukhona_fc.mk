@@ -207,6 +207,7 @@ $(TOP_BUILD)/routed.def: $(TOP_BUILD)/stamps/route
 # rows and routes the nets that it touched. Its result starts the flow
 # variant eco, in which the final report and the GDS follow.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/sukhona_fc/eco
+TOP_ROUTED_SDC := $(TOP_RESULTS)/5_1_grt.sdc
 top-eco: $(TOP_BUILD)/eco.def
 
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/routed.def FORCE
@@ -216,7 +217,7 @@ $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/routed.def FORCE
 $(TOP_BUILD)/eco.def: $(TOP_BUILD)/stamps/eco
 	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/eco
 	SLOW_LIBS="$(SLOW_CELL_LIBS) $(WALKER_SLOW_LIB)" FAST_LIBS="$(FAST_CELL_LIBS) $(WALKER_FAST_LIB)" \
-		ROUTED_DB=$(TOP_RESULTS)/5_2_route.odb ROUTED_SDC=$(TOP_RESULTS)/5_1_grt.sdc \
+		ROUTED_DB=$(TOP_RESULTS)/5_2_route.odb ROUTED_SDC=$(TOP_ROUTED_SDC) \
 		ECO_DB=$(TOP_ECO_RESULTS)/5_2_route.odb ECO_SDC=$(TOP_ECO_RESULTS)/5_1_grt.sdc ECO_DEF=$@.new \
 		REPORTS=$(TOP_BUILD)/eco FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_RESERVE="M2-M7 0.25" \

@@ -141,6 +141,7 @@ $(WALKER_BUILD)/routed.def: $(WALKER_BUILD)/stamps/route
 # corners, fills the rows and routes the nets that it touched. Its result
 # starts the flow variant eco, in which the finish follows.
 WALKER_ECO_RESULTS := $(WALKER_BUILD)/results/asap7/walker/eco
+WALKER_ROUTED_SDC := $(WALKER_RESULTS)/5_1_grt.sdc
 WALKER_ECO_HOLD_MARGIN ?= 12
 walker-eco: $(WALKER_BUILD)/eco.def
 
@@ -151,7 +152,7 @@ $(WALKER_BUILD)/eco.def: $(WALKER_BUILD)/stamps/eco
 	@mkdir -p $(WALKER_ECO_RESULTS) $(WALKER_BUILD)/eco
 	SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
 		TYPICAL_LIBS="$(call asap7_cells,TT) $(MACRO_LIBS)" \
-		ROUTED_DB=$(WALKER_RESULTS)/5_2_route.odb ROUTED_SDC=$(WALKER_RESULTS)/5_1_grt.sdc \
+		ROUTED_DB=$(WALKER_RESULTS)/5_2_route.odb ROUTED_SDC=$(WALKER_ROUTED_SDC) \
 		ECO_DB=$(WALKER_ECO_RESULTS)/5_2_route.odb ECO_SDC=$(WALKER_ECO_RESULTS)/5_1_grt.sdc ECO_DEF=$@.new \
 		REPORTS=$(WALKER_BUILD)/eco FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_RESERVE="M2 0.25 M3-M6 0.0" \

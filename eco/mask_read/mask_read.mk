@@ -153,10 +153,12 @@ $(MASK_READ_BUILD)/final.def: $(MASK_READ_BUILD)/stamps/final
 	cp $(MASK_READ_RESULTS)/6_final.def $@
 
 # RELEASE 1.3 REBUILD
-# The change must start from the masks that were made: the rebuilt walker
-# and top of the grade must equal release 1.3's own build of run s-6.
-# release_checksums.py wrote the committed checksums, GDS streams with
-# their dates blanked.
+# The walker and top of release 1.3 as handed off, whose masks the change of
+# release 1.4 was made for, against their checksums from run s-6 (written by
+# release_checksums.py, GDS streams with their dates blanked). That top was
+# repaired against the 1.0 GHz flow constraints after its clock tree, and
+# this tree lays it out with its own, so the target passes at commit e0e2a49
+# and is not a step of make signoff.
 .PHONY: release-1.3-rebuild
 release-1.3-rebuild:
 	python3 scripts/release_checksums.py check --sums tests/cases/release_1_3.sha256 \
