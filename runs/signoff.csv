@@ -31,12 +31,12 @@ sukhona_fc_1100,core_area_um2,247847
 sukhona_fc_1100,die_area_um2,247968
 sukhona_fc_1100,excepted_endpoints,24
 sukhona_fc_1100,exceptions,2
-sukhona_fc_1100,hold_slack_ns,0.009915
+sukhona_fc_1100,hold_slack_ns,0.009679
 sukhona_fc_1100,mlookups_per_s_1100,825
 sukhona_fc_1100,mlookups_per_s_masked_1100,687.5
 sukhona_fc_1100,period_ns,0.909
 sukhona_fc_1100,power_mw,689.137
-sukhona_fc_1100,setup_slack_ns,0.044846
+sukhona_fc_1100,setup_slack_ns,0.130652
 sukhona_fc_1100,synth_cells,15937
 sukhona_fc_1100,timed_endpoints,24604
 sukhona_fc_1100,wire_length_um,293753
@@ -53,12 +53,12 @@ sukhona_fc_1100_eco,core_area_um2,247847
 sukhona_fc_1100_eco,die_area_um2,247968
 sukhona_fc_1100_eco,excepted_endpoints,24
 sukhona_fc_1100_eco,exceptions,2
-sukhona_fc_1100_eco,hold_slack_ns,0.009915
+sukhona_fc_1100_eco,hold_slack_ns,0.009679
 sukhona_fc_1100_eco,mlookups_per_s_1100,825
 sukhona_fc_1100_eco,mlookups_per_s_masked_1100,687.5
 sukhona_fc_1100_eco,period_ns,0.909
 sukhona_fc_1100_eco,power_mw,689.144
-sukhona_fc_1100_eco,setup_slack_ns,0.041219
+sukhona_fc_1100_eco,setup_slack_ns,0.026869
 sukhona_fc_1100_eco,synth_cells,15996
 sukhona_fc_1100_eco,timed_endpoints,24604
 sukhona_fc_1100_eco,wire_length_um,294947
