@@ -312,6 +312,17 @@ and the limits were changed for each row below.
      - note
      - The top's straps are sized for at least 7% less drop.
      - the grade's IR runs and ``make ir-total`` on the grade
+   * - G7
+     - Found in the built flow after release 1.4: the top's clock tree
+       settings exported the 1.0 GHz flow constraints as ``TOP_FLOW_SDC``,
+       which ``post_cts.tcl`` sources before its repair, so from the clock
+       tree on the grade top was repaired, routed and gated at 1000 ps, and
+       only sign-off timed it at 909 ps.
+     - serious
+     - ``TOP_FLOW_SDC`` follows ``SDC_FILE``, and the grade top is laid out
+       again from the clock tree on.
+     - ``make flow-clock`` in both grades of ``make signoff``, seen failing
+       on a build of commit e0e2a49
 
 These cases of the grade were worked through and found sound: the top pin
 budgets at 909 ps (479 ps for an input path and 429 ps for an output path
@@ -384,8 +395,9 @@ changed for each row below.
      - ``make signoff`` rebuilds both grade levels with ``SPARES=0`` and
        compares their final DEFs and netlists with committed checksums of
        release 1.2's build, failing on any difference.
-     - ``release-1.2-rebuild`` in ``make signoff``, seen failing on a
-       changed byte
+     - ``release-1.2-rebuild``, seen failing on a changed byte, in ``make
+       signoff`` up to commit e0e2a49. Since the grade top is repaired at
+       its own clock (row G7), it runs at that commit only.
    * - S5
      - The name pattern ``spare_c<cc>_<kind><n>`` gives ``spare_c07_nand21``
        for the first NAND2 of cluster 07, which reads as NAND number 21, and

@@ -1007,7 +1007,9 @@ outline, partitions, SRAMs, scan structure and bump pitch, implemented
 again at a period of 909 ps. Its levels are ``walker_1100`` and
 ``sukhona_fc_1100``. The descriptions above hold for the grade except
 where this section differs. The 1.0 GHz grade is unchanged and stays the
-one to use at 1.0 GHz.
+one to use at 1.0 GHz. The grade's top as handed off in releases 1.2 to
+1.4 and as this tree builds it differ after the clock tree (section The
+1.1 GHz top at its own clock).
 
 Views
 ~~~~~
@@ -1357,7 +1359,65 @@ gives more):
      - 689.1 mW
      - 689.1 mW
 
-The changed top is signed off with M1 frozen for every net but the 132
-of its own nets whose VIA12s changed (``signoff/sukhona_fc_1100_eco_frozen.toml``),
-and its GDS equals release 1.3's on M1 and every layer outside the ten
+The changed top is signed off with M1 frozen for every net but those of
+its own nets whose VIA12s changed, 132 on the handed-off base and 136 on
+the top laid out at its own clock
+(``signoff/sukhona_fc_1100_eco_frozen.toml``), and its GDS equals release 1.3's on M1 and every layer outside the ten
 changed masks.
+
+The 1.1 GHz top at its own clock
+--------------------------------
+
+The 1.1 GHz top of releases 1.2 to 1.4 as handed off was repaired from the
+clock tree on against a 1000 ps clock, and its closure at 909 ps rests on
+its sign-off, whose figures stand. Commit e0e2a49 builds those releases,
+and releases 1.2 and 1.3 rebuilt there equal their checksums. From commit d219721 on, every stage of the grade's top repairs at
+909 ps, so the top that ``make`` builds is a new layout from the clock tree
+on: the same netlist, floorplan and placement, but other tree and repair
+cells and other wiring. Its ports, pin order, outline, power grid, clock
+structure, spare clusters and walker are those of release 1.3, and the
+descriptions of releases 1.3 and 1.4 above hold for it.
+
+- A chip that already holds release 1.3's masks takes release 1.4's
+  metal-only change from commit e0e2a49, since the change fits only the
+  masks it was made for.
+- A new chip takes the top that this tree builds, with release 1.4's
+  change made on it in the same way (the same 48 spares and 140 nets, 136
+  of them excepted on M1). Its views come from ``make views`` and ``make
+  mask-read-views`` as before.
+- Views of the handed-off releases must not be mixed with those of this
+  tree, because the netlists differ in the tree's and the repair's cells.
+
+From release run s-11, beside the handed-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Handed off
+     - This tree
+   * - top setup, ``func`` SS, and hold, FF, release 1.3
+     - +44.8 ps, +9.9 ps
+     - +130.7 ps, +9.7 ps
+   * - top setup, ``func`` SS, and hold, FF, release 1.4
+     - +41.2 ps, +9.9 ps
+     - +26.9 ps, +9.7 ps
+   * - flat timing, setup SS and hold FF, release 1.4
+     - +40.8 ps, +9.9 ps
+     - +26.8 ps, +9.7 ps
+   * - spine at the walker pins, SS in and out, FF minimum, release 1.4
+     - 505.2, 580.7, 22.2 ps
+     - 515.3, 551.3, 20.5 ps
+   * - IR drop of both levels, ``VDD`` and ``VSS``
+     - 1.699%, 1.675%
+     - 1.699%, 1.675%
+   * - cells placed in the top
+     - 22,813
+     - 22,591
+   * - block power, SS, workload
+     - 689.1 mW
+     - 689.1 mW
+
+The changed top's worst setup path is the opcode 6 decode from the rx
+head's tag bits into the response queue, through the spares of clusters
+c10, c09 and c07, with +26.9 ps at SS.

@@ -480,8 +480,12 @@ rebuilding exactly.
   placement. An extra spine stage stays the last resort, as an RTL patch.
 - The grade has its own constraints (``constraints/*_1100*.sdc``), flow
   settings on top of those of 1.0 (``flow/*/grade_1100.mk``), build folders
-  and sign-off configurations. ``make GRADE=1100`` builds it, and
-  ``make signoff`` signs off both grades.
+  and sign-off configurations. Every stage that repairs timing, from
+  synthesis to the routed ECO, reads the grade's own flow constraints, so
+  both levels are closed at 909 ps at every stage,
+  and ``make flow-clock`` fails where a stage's SDC clocks ``clk`` at
+  another period. ``make GRADE=1100`` builds the grade, and ``make
+  signoff`` signs off both grades.
 
 Release 1.3: spare cells in the 1.1 GHz grade
 ---------------------------------------------
@@ -513,8 +517,7 @@ stays exactly as it is.
 - Clusters are created after global placement and ahead of the scan
   stitch, at the places of a generated map, and legalized with the rest
   before the tree is built.
-- ``SPARES=0`` leaves them out, and ``make signoff`` rebuilds both grade
-  levels that way and compares them with release 1.2's build.
+- ``SPARES=0`` leaves them out.
 
 Release 1.4: key mask read, a metal-only change
 -----------------------------------------------
@@ -551,8 +554,7 @@ grade do not change.
   rewired pin counts as M1 wiring of its net. Its goals allow no cell
   added, removed, resized or moved and at most the change's own nets
   routed again.
-- ``make signoff`` first compares the rebuilt release 1.3 with its own
-  build (run s-6) by committed checksums, then runs the change and signs
+- ``make signoff`` builds release 1.3's top, runs the change on it and signs
   off ``sukhona_fc_1100_eco`` beside the other five levels, with the own
   checks of the grade's top on the changed layout and the changed top's
   hand-off views in a folder of their own.
