@@ -727,6 +727,83 @@ sign-off run reports.
      - 0
      -
      -
+   * - t1600-old-1
+     - walker_1100, sukhona_fc_1100 with and without spares
+     - e0e2a49
+     - final, on this machine: release 1.2 (4 files) and 1.3 (6 files) equal to their checksums; make flow-clock fails the top's four items at 1000 ps
+     - +125.6 at 1000 ps (top, after the routed ECO)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     -
+     -
+   * - t1600-flow-1
+     - sukhona_fc_1100
+     - d219721
+     - final, repaired at 909 ps from the clock tree on; make flow-clock passes
+     - +128.9 (after the routed ECO)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     -
+   * - t1600-slack-1
+     - sukhona_fc_1100
+     - d219721, layout of t1600-flow-1
+     - sign-off --only slack,sdc,clocks: PASS
+     - +130.7
+     - 0
+     - +9.7
+     -
+     -
+     -
+     -
+   * - t1600-mask-1
+     - sukhona_fc_1100_eco
+     - d219721, layout of t1600-flow-1
+     - release 1.4's change on the new base: 48 spares, 140 nets, 136 excepted on M1, 0 routing violations
+     - 118.9 left by the budget
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - s-9
+     - all six
+     - d219721
+     - make signoff-1000 with the release bars from a clean checkout, stopped after the walker's SIGNOFF PASS to start s-10 at a later commit
+     - walker +49.2
+     - 0
+     - walker +12.5
+     - 0
+     - 0
+     -
+     -
+   * - s-10
+     - all six
+     - b3be4ba
+     - make signoff with the release bars from a clean checkout, the grade top repaired at 909 ps from the clock tree on: PASS for five levels, sukhona_fc_1100 FAIL on its record item alone (setup +130.7 against the recorded +44.8), every other own step of both grades passed
+     - walker_1100 +59.7, sukhona_fc_1100 +130.7, sukhona_fc_1100_eco +26.9
+     - 0
+     - walker_1100 +14.0, sukhona_fc_1100 +9.7, sukhona_fc_1100_eco +9.7
+     - 0
+     - 0
+     - 247,968
+     - 147,409 (22,591 in the top)
+   * - s-11
+     - all six
+     - 453dd25
+     - make signoff with the release bars from a clean checkout, slack figures recorded: PASS for all six levels, every own check of both grades passed, every final DEF and netlist equal to s-10's
+     - walker_1100 +59.7, sukhona_fc_1100 +130.7, sukhona_fc_1100_eco +26.9
+     - 0
+     - walker_1100 +14.0, sukhona_fc_1100 +9.7, sukhona_fc_1100_eco +9.7
+     - 0
+     - 0
+     - 247,968
+     - 147,409 (22,591 in the top)
 
 The top's cell counts include its six walker instances. Records:
 
@@ -747,8 +824,11 @@ The top's cell counts include its six walker instances. Records:
 - ``closure.rst``: w-grt-5 to w-signoff-6, t-cts-3 to t-signoff-3, the
   flat timing stop of run s-2 and its fix
 - ``release.rst``: release 1.0 (run s-3), release 1.1 (run s-4), release
-  1.2 (run s-5), release 1.3 (run s-6) and release 1.4 (run s-7), with
-  their verdicts and excerpts
+  1.2 (run s-5), release 1.3 (run s-6), release 1.4 (runs s-7 and s-8) and
+  the grade top at its own clock (runs s-10 and s-11), with their verdicts and
+  excerpts
 - ``eco_mask.rst``: the release 1.1 key mask ECO, e-edit-1 to e-signoff-1
 - ``mask_read_1400.rst``: the release 1.4 key mask read, t1400-route-1 to
   t1400-signoff-2
+- ``top_clock_1100.rst``: the 1.1 GHz top repaired at its own clock,
+  t1600-old-1 to t1600-mask-1

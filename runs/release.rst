@@ -680,3 +680,88 @@ release 1.3's netlist structure, the side chain of the opcode 6 decode that
 was not budgeted, whole-net rerouting, the untried repair by spare buffers
 and spare flops) and the repeated cell shapes of every top GDS are listed
 in the README.
+
+
+The 1.1 GHz top at its own clock
+================================
+
+Commit d219721 makes the grade top's stages after the clock tree read the
+grade's own flow constraints (``runs/top_clock_1100.rst``), and commit
+759cd2b adds ``make flow-clock`` to both grades and takes
+``release-1.2-rebuild`` and ``release-1.3-rebuild`` out of ``make
+signoff``, since they compare with the handed-off builds. Run t1600-old-1
+rebuilt the handed-off releases at commit e0e2a49 on this machine: release
+1.2's 4 files and release 1.3's 6 files equal their checksums.
+
+Run s-9 built the grade at commit d219721 (the layouts of t1600-flow-1) and
+was stopped after the 1.0 GHz walker's sign-off (SIGNOFF PASS), so that the
+release run could start from the commit with the regenerated except list
+and spare map.
+
+Run s-10 cloned commit b3be4ba into an empty folder, with an empty
+``build/``, and ran ``make signoff SIGNOFF_FLAGS=--release``. It took 141
+minutes on 15 cores beside a CI trial. Every step of the 1.0 GHz grade
+passed (25), and every level but ``sukhona_fc_1100`` gave SIGNOFF PASS
+under the release bars. The grade top failed its ``record`` item alone,
+because ``runs/signoff.csv`` still held the handed-off setup figure::
+
+  FAIL  record       23 of 24 items passed, 0 s
+          fail setup_slack_ns: 0.13065, recorded as 0.044846 (within 0.0182)
+  SIGNOFF FAIL sukhona_fc_1100 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other step of the 1.1 GHz grade passed. The grade's final DEFs and
+netlists equal t1600-flow-1's byte for byte and its GDS files with their
+dates blanked, and the grade walker's DEF, netlist and GDS equal the
+handed-off ones of t1600-old-1. ``signoff run --only slack --record`` on
+both 1.1 GHz tops then renewed their slack figures (commit 453dd25).
+
+Run s-11 cloned commit 453dd25 into an empty folder, with an empty
+``build/``, and ran::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+It took 151 minutes on 15 cores. Every timing figure rests on the
+SRAMs' typical-only views and is an estimate.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sukhona_fc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS walker_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sukhona_fc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sukhona_fc_1100_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every level's report has ``"release": true``, and every own step of both
+grades passed, 25 of the 1.0 GHz grade and 28 of the 1.1 GHz grade,
+``flow-clock`` among them in both.
+
+Figures
+-------
+
+::
+
+  pass top/4_cts: build/sukhona_fc_1100/results/asap7/sukhona_fc/base/4_cts.sdc clocks clk at 909 ps
+  pass top/5_1_grt: build/sukhona_fc_1100/results/asap7/sukhona_fc/base/5_1_grt.sdc clocks clk at 909 ps
+  PASS  frozen       14 of 14 items passed, 108 s
+          note: layer/M1: frozen.except allows 136 changes
+  frozen_except.py: 136 of 140 listed nets change M1
+  WIRING UNCHANGED: 22030 nets compared, 140 listed nets excluded
+  MASKS CHANGED: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6 (10 layers)
+  MASK CHANGES WITHIN ALLOWED LAYERS
+  flat func SS: setup WNS 53.3 ps, TNS 0.0 ps, hold WNS 30.1 ps, TNS 0.0 ps
+  spine FF bar input_min 20.5 >= 20.0 pass u_walker4/rst_n
+  VDD: walker 0.419% (2.64 mV at _15370_) + top 1.280% (8.06 mV at u_walker1) = 1.699%, limit 2%: pass
+
+The lines are those of s-10, whose layouts s-11 rebuilt byte for byte (every final DEF and netlist, and every GDS with its dates blanked).
+
+What stays open
+---------------
+
+Nothing fails. The changed top's worst setup path, the opcode 6 decode
+side chain, has +26.9 ps, under the 30 ps aimed at, and the grade built
+without spares at 909 ps is not signed off. Both are listed in the README
+with the earlier weaknesses.
